@@ -179,9 +179,9 @@ the word is ``offset[5:0]``. The word lives in one slice and one sub-bank:
 - ``slice = w[1:0] ^ bank``
 - ``address = w[11:4]``
 
-Every power-of-two stride of words below 4,096 changes the slice. Sections
-5 and 7 use slice and sub-bank only to say when an order is free or when a
-latency holds.
+A sweep of the words at any power-of-two stride below 4,096 visits the four
+slices equally. Sections 5 and 7 use slice and sub-bank only to say when an
+order is free or when a latency holds.
 
 5. Operations and ordering
 ==========================
@@ -278,9 +278,11 @@ each step of the window length below 4 removes one cycle.
 ========
 
 Writing 1 to ``CONTROL.CLEAR`` starts a bitmap clear. ``STATUS.CLEAR_BUSY``
-reads 1 from the write's acceptance until every word is 0, which takes about
-300 ``core_clk`` cycles. A write of 1 while a clear is running has no further
-effect. Every run starts with a clear, since the bitmap is undefined after
+reads 1 from the write's acceptance until every word is 0 and every slice has
+acknowledged the end of the clear, which takes about 300 ``core_clk`` cycles.
+A write of 1 while ``CLEAR_BUSY`` is 1 either has no effect or starts one more
+clear after the running one. In both cases every word is 0 when
+``CLEAR_BUSY`` returns to 0. Every run starts with a clear, since the bitmap is undefined after
 power-on and after scan shift.
 
 While ``STATUS.CLEAR_BUSY`` is 1 both request ports hold ``reqP_ready`` at 0.

@@ -1,0 +1,229 @@
+============================
+Marshland-AMO design review
+============================
+
+1. First review
+===============
+
+The plan was reviewed against the requirements before design work started.
+Each case below failed under the first plan and was worked through it step by
+step. The specification carries every fix.
+
+1.1 Findings
+------------
+
+The findings are listed below with the test or run that covers each.
+
+.. list-table:: Findings of the first review
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A request that reached an idle slice met an input register with no
+       clock edge, because the root gate opened only on internal busy terms.
+       Its ROB slot never completed and the port stopped after 128 accepts. A
+       clear or reset sent to an idle slice was lost the same way.
+     - high
+     - The input and output registers and the gate's enable logic, about 120
+       flip-flops, sit on the ungated side, and their valid bits and the reset
+       stage open the gate.
+     - ``test=first_access``, ``test=idle``, ``test=clear``,
+       ``test=reset_min``
+   * - R2
+     - AXI4-Lite accepted transfers during a core reset. A clear written then
+       was answered OKAY and lost, and a clear cut short by a core reset left
+       the bitmap half cleared while status read done.
+     - high
+     - The AXI4-Lite readies are held at 0 during a core reset and its
+       hold-off. The clear state machine in ``amo_cfg`` waits for all four
+       slices and restarts the sweep after a core reset.
+     - ``test=core_reset``, ``test=first_access``, ``test=clear``
+   * - R3
+     - With a full window, or one port waiting for credit to another slice, a
+       younger request of the other port reached the window first and won a
+       test-and-set that an acceptance-order model gave to the older one. A hot
+       sub-bank let lane 0 take every freed entry and starve port 1.
+     - high
+     - Order between ports is defined at the window and is free at the pins,
+       the pin-level rules are stated, the model accepts any interleaving that
+       keeps them, and the lanes take a single free entry in turn.
+     - ``test=collisions``, ``test=hot``, window model (``make model``)
+   * - R4
+     - One resolve unit served four sub-banks. A stream of distinct words to
+       one slice completed two entries a cycle against one resolve, and the
+       latency reached 21 cycles with no bank conflict.
+     - high
+     - One resolve step in each sub-bank's WR stage, and completion queues
+       that serve the oldest ROB slot first.
+     - ``test=latency`` (20-cycle assertion), pipeline model (``make model``)
+   * - R5
+     - A configuration reset in mid-traffic returned the segment base to its
+       default while requests were still accepted, so every later request came
+       back out of range.
+     - medium
+     - ``reqP_ready`` is held at 0 during ``cfg_rst_n``, and each entry fixes
+       its closing cycle at allocation.
+     - ``test=cfg_reset``, ``test=axil`` (``WINDOW`` write with entries open)
+   * - R6
+     - The bitmap was unknown at power-on and was written in shift. The first
+       test-and-set read X in simulation or all ones at gate level, and the
+       open gates let the shifting enables write the SRAMs.
+     - medium
+     - The bitmap is undefined after power-on and shift, every run starts with
+       a clear, and the SRAM wrappers hold their enables low under
+       ``test_mode``.
+     - gatesim from random starts, ``scripts/scan_shift`` followed by a clear
+   * - R7
+     - An outline fixed at 52% from placed area left no room for hold buffers
+       and the 8 to 24% growth after placement, which ends at 54 to 59%.
+     - medium
+     - Slices are placed near 48%, utilization is measured on the routed
+       database, and hold buffers are carried in the estimates.
+     - ``scripts/check_utilization``
+   * - R8
+     - Registers under the root gate and under leaf gates were one gate (55 to
+       95 ps) apart, which puts the 80 ps slice skew out of reach.
+     - medium
+     - Every register is at the same gating depth, with always-enabled gates
+       where a group has no enable.
+     - ``scripts/check_clock_tree`` at every corner
+   * - R9
+     - With 1% per slice and 2% at the top, a west-strip bump cell with a ROB
+       SRAM dropped about 2.1% at the top alone.
+     - medium
+     - The budget is 0.5% per slice and 2.5% at the top, with each bump given
+       as its pad area on the M9 straps.
+     - sign-off ir check at both levels
+
+1.2 Lesser points
+-----------------
+
+The lesser points are listed below. Each was fixed in the plan, or left with
+the reason given.
+
+.. list-table:: Lesser points of the first review
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A stride of 1,024 words mapped every word to one slice.
+     - low
+     - The slice hash folds every 2-bit group of the word index.
+     - ``test=latency`` (strided streams)
+   * - Uniform 32-bit vertices fall in the segment once in 16,384.
+     - low
+     - The sustained workload draws vertices inside the segment.
+     - ``test=workload``
+   * - An out-of-range request makes the ingress a fifth writer of ROB status.
+     - low
+     - The ROB takes five writers a cycle.
+     - ``test=range``
+   * - Lane 1 hits an entry with one free slot in the same cycle as lane 0.
+     - low
+     - Lane 1 does not merge, and its bit stays out of the mask.
+     - ``test=collisions``, window model
+   * - Clear busy read 0 during the 5-cycle round trip to the slices.
+     - low
+     - Status reads busy from the write's acceptance.
+     - ``test=clear``
+   * - ``test_mode`` and ``scan_en`` cannot be registered at the slice edge.
+     - low
+     - They are named exceptions in the slice constraints.
+     - ``scripts/scan_shift``, sign-off timing in both modes
+   * - Requests are in flight at a core reset.
+     - low
+     - None. They get no response, as specified.
+     - ``test=core_reset``
+   * - A read-modify-write is in flight when a clear starts.
+     - low
+     - A slice clears only after its window and sub-banks have drained.
+     - ``test=clear``
+   * - Credits were withheld for hits while the window was full.
+     - low
+     - A credit returns for every lane FIFO pop.
+     - ``test=hot``
+   * - Window length 1 was counted from the allocation cycle.
+     - low
+     - Merges are taken in cycles c+1 to c+L.
+     - ``test=latency``, ``test=axil``
+   * - ``cfg_clk`` built to 700 ps against ``core_clk`` near 520 ps.
+     - low
+     - Both trees are balanced to one insertion delay.
+     - ``scripts/check_clock_tree``
+   * - Ungated clock nets were counted as trunk.
+     - low
+     - The trunk is the clock nets above the last gating level.
+     - rule report on each routed database
+   * - The west mouth of the horizontal channel carries about 340 signals,
+       45% of its tracks.
+     - low
+     - None. The load is within the tracks, and its congestion is watched.
+     - global route of the top (congestion report)
+
+2. Second review
+================
+
+The revised plan was reviewed again with the same method. The four cases
+below are listed with their fix, cover and status.
+
+.. list-table:: Cases of the second review
+   :header-rows: 1
+   :widths: 5 33 7 25 15 15
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The completion queue could overflow after bank conflicts, and no stall
+       was defined. With a window length of 4, every word in one sub-bank and
+       both ports busy, 14 different words and then twelve full entries give
+       96 completions in about 24 cycles, against one per port per cycle.
+     - high
+     - The scheduler reserves completion-queue places for all of an entry's
+       slots of each port before it grants, and holds the grant while too few
+       are free.
+     - ``test=hot``, pipeline model
+     - fixed in the specification, test not yet run
+   * - S2
+     - A core reset alone withdrew an AXI4-Lite response already valid. With
+       ``axil_bvalid`` at 1 and ``axil_bready`` at 0 the hub is committed to
+       the handshake, and the reset forced ``axil_bvalid`` to 0.
+       ``axil_rvalid`` failed the same way.
+     - high
+     - During a core reset alone only the ready outputs are held at 0. A valid
+       response stays, with its payload, until it is taken.
+     - ``test=core_reset``
+     - fixed in the specification, test not yet run
+   * - S3
+     - Accepted requests could be checked against a new segment base. With
+       the base at 0x00010000 and a request for 0x00010005 waiting in the skid
+       buffer, a configuration reset returned the base to 0, and the offset
+       0x10005 set another vertex's bit with no error. An ordinary base write
+       did the same.
+     - high
+     - Each request uses the base in force on its accepting edge, captured
+       with it in the input register.
+     - ``test=cfg_reset``, ``test=range``
+     - fixed in the specification, test not yet run
+   * - S4
+     - A configuration reset during a clear had no defined effect. With 100
+       of 256 addresses cleared, the flag was reset with the other registers,
+       status read idle while the slices stopped part way, and a stale bit
+       made a later test-and-set lose.
+     - medium
+     - A configuration reset cancels the clear, the request ports stay held
+       until every slice has stopped clearing, and the bitmap is undefined
+       until a new clear completes.
+     - ``test=cfg_reset``
+     - fixed in the specification, test not yet run

@@ -1,0 +1,710 @@
+===========================
+Marshland-AMO specification
+===========================
+
+1. Design
+=========
+
+Marshland-AMO applies set and test-and-set operations to a visited bitmap of
+262,144 vertices, held as 4,096 words of 64 bits. Two request ports each
+accept one request per cycle at 800 MHz. The top subtracts the segment base,
+checks the range, hashes the word to one of four identical slices and
+allocates a slot in the port's reorder buffer (ROB). Each slice gathers the
+requests to one word in a window, schedules the merged words onto four
+single-port SRAM sub-banks and runs one read-modify-write per word, with
+forwarding for a word that is still being written. The completions return to
+the two reorder buffers, which release the responses of each port in its
+acceptance order. The block sustains 2 requests per cycle on random vertices.
+
+The behaviour at the pins and registers is given in the Marshland-AMO port
+and register guide. This specification gives the structure behind it, its
+timing and its physical plan.
+
+1.1 Levels and names
+--------------------
+
+The block is built as two levels. The names below are fixed, and the sign-off
+limits use them.
+
+.. table:: Levels and names
+
+   ======================  ============================================================
+   Item                    Name
+   ======================  ============================================================
+   top module and level    ``amo_top``
+   slice module and level  ``amo_slice``, hardened, instances ``u_slice0`` to ``u_slice3``
+   clocks                  ``core_clk`` (port, 1,250 ps), ``cfg_clk`` (port, 2,500 ps)
+   modes                   ``func``, ``shift``
+   resets                  ``core_rst_n``, ``cfg_rst_n``, synchronous, active low
+   SRAM wrappers           ``amo_bank_sram`` (fakeram_256x64), ``amo_rob_sram``
+                           (fakeregfile_128x64)
+   sizing parameter        ``WINDOW_DEPTH``, 16 planned, 8 to 24 accepted
+   ======================  ============================================================
+
+The block holds 18 SRAM macros, four fakeram_256x64 in each slice and one
+fakeregfile_128x64 in each reorder buffer. The SRAMs and the clock gates are
+instantiated only through their wrappers.
+
+1.2 Limits
+----------
+
+The specification's limits are listed below. Timing is checked at SS, 0.63 V,
+100 C, and hold also at FF, with extracted parasitics and 5% on-chip
+variation. The SRAM views are typical only, so every figure that rests on an
+SRAM model is marked as an estimate.
+
+.. table:: Limits
+
+   ===============================  =====================================================
+   Item                             Limit
+   ===============================  =====================================================
+   clock uncertainty                setup 40 ps, hold 8 ps
+   request ports                    550 ps input delay
+   response ports                   500 ps output delay
+   AXI4-Lite ports                  1,300 ps input and output delay of 2,500 ps
+   skew                             80 ps within a slice, 100 ps across the block
+   insertion delay                  600 ps, 700 ps on ``cfg_clk``
+   SLVT cells                       at most 32% of instances, LVT unrestricted
+   idle standard-cell power         at most 15% of full load (clocks on, no traffic)
+   clock-gated flip-flops           at least 90%
+   static IR drop                   3% per rail, 0.5% in a slice and 2.5% at the top
+   utilization                      52% per slice on the routed database
+   channels between slices          at most 12 um wide
+   sustained rate                   2 requests per cycle, bench figure at least 1.99
+   latency                          20 cycles with no bank conflict
+   ===============================  =====================================================
+
+A flip-flop counts as clock-gated only when the enable of every gate above it
+can be 0 in functional mode. A flip-flop behind an always-enabled gate counts
+as ungated.
+
+2. Address map and hashing
+==========================
+
+A request addresses bit ``offset = (vertex - SEG_BASE) mod 2^32`` of the
+bitmap. An offset of 2^18 or more is out of range. Such a request changes no
+state, never reaches a slice and gets a response with ``error`` set.
+
+Inside the range the word index is ``w = offset[17:6]`` and the bit within the
+word is ``offset[5:0]``. The word is placed as follows.
+
+- ``bank = w[3:2] ^ w[5:4] ^ w[7:6] ^ w[9:8] ^ w[11:10]``
+- ``slice = w[1:0] ^ bank``
+- ``addr = w[11:4]``
+
+The mapping is a bijection of the 4,096 words onto four slices, four
+sub-banks and 256 addresses, because ``addr`` gives ``w[11:4]``, the bank then
+gives ``w[3:2]`` and the slice gives ``w[1:0]``. A sweep of the segment at any
+power-of-two stride of words below 4,096 visits the four slices equally
+often, so sequential and strided traffic spread over all slices. Note that two
+neighbouring words can share a slice (words 7 and 8 both map to slice 2), so
+the spread holds over a sweep and not for every step.
+
+3. Ports
+========
+
+The top pins and the register map are given in the port and register guide,
+sections 3 and 8. The slice ports are listed below, where N is 0 or 1 and
+lane N carries the requests of port N.
+
+.. table:: Slice ports
+
+   ========================  =====  =====  ===============================================
+   Port                      Dir    Width  Description
+   ========================  =====  =====  ===============================================
+   ``core_clk``              in     1      core clock
+   ``core_rst_n``            in     1      core reset from the top's reset stage
+   ``sreqN_valid``           in     1      request on lane N
+   ``sreqN_bank``            in     2      sub-bank
+   ``sreqN_addr``            in     8      SRAM address
+   ``sreqN_bit``             in     6      bit within the word
+   ``sreqN_op``              in     1      0 set, 1 test-and-set
+   ``sreqN_slot``            in     7      ROB slot of port N
+   ``sreqN_credit``          out    1      one lane FIFO entry freed
+   ``srspN_valid``           out    1      completion for ROB N
+   ``srspN_slot``            out    7      ROB slot
+   ``srspN_won``             out    1      the test-and-set set its bit
+   ``ctl_window_len``        in     2      window length in cycles, minus one
+   ``ctl_clear``             in     1      clear request
+   ``ctl_clear_busy``        out    1      the slice is draining or clearing
+   ``ctl_clear_done``        out    1      every word of the slice is 0
+   ``evt_merged``            out    2      requests merged this cycle
+   ``evt_words``             out    3      word read-modify-writes this cycle
+   ``evt_stalls``            out    3      sub-banks with a closed entry waiting
+   ``test_mode``             in     1      static, 1 in scan modes
+   ``scan_en``               in     1      static, 1 in scan shift
+   ``scan_in``               in     6      scan chain inputs
+   ``scan_out``              out    6      scan chain outputs
+   ========================  =====  =====  ===============================================
+
+Every slice input goes straight into a flip-flop and every slice output comes
+straight from one. The static inputs ``test_mode`` and ``scan_en`` are the
+exceptions and are named as such in the slice constraints. The completion
+outputs carry no ready, because the ROB status flip-flops take every
+completion in the cycle in which it arrives.
+
+4. Slice
+========
+
+4.1 Units
+---------
+
+The slice units are listed below in data-flow order with their first cell
+estimates. A figure covers every instance of its unit.
+
+.. table:: Slice units
+
+   ==========================  ============================================================  ======
+   Unit                        Function                                                      Cells
+   ==========================  ============================================================  ======
+   ``slice_ingress``           two lane FIFOs of 6 entries, credit return to the top            900
+   ``amo_window``              ``WINDOW_DEPTH`` entries, each with bank, address, 64-bit     11,000
+                               mask, age and 8 request slots (port, ROB slot, bit, op)
+   ``amo_sched``               oldest-first pick of a closed entry for each free sub-bank     1,500
+   ``amo_rmw`` (x4)            read, modify and write of one sub-bank with forwarding         2,800
+   ``amo_resolve`` (x4)        old bits and the oldest-first priority encode                  2,400
+   ``slice_resp``              completion queues, one completion per port per cycle             600
+   ``slice_clear``, control    clear sweep, control, root clock gate, scan                    1,000
+   hold buffers                SRAM inputs and shift paths                                    2,800
+   total                                                                                     23,000
+   ==========================  ============================================================  ======
+
+A window entry costs about 690 cells (11,000 over 16 entries), so the accepted
+range of ``WINDOW_DEPTH`` moves a slice by about 5,500 cells either way.
+
+4.2 Window
+----------
+
+The window compares both lanes against every open entry and against each
+other in one cycle. A hit ORs the request's bit into the entry's mask and
+appends a slot. A miss allocates an entry. Lane 0 is older than lane 1 within
+a cycle. When both lanes miss and only one entry is free, the lanes take it
+in turn, so neither port starves. When both lanes hit an entry with one free
+slot, lane 1 does not merge, its bit stays out of that entry's mask and it is
+handled as a miss.
+
+An entry allocated in cycle c fixes its closing cycle at c+L, where L is the
+window length (1 to 4) in force at allocation, and takes merges in cycles c+1
+to c+L. It closes earlier when its 8 slots are full. A later request to a
+closed word opens a new entry. A write to ``WINDOW`` therefore applies only to
+entries opened after it reaches the slice.
+
+A credit returns to the top for every request that leaves a lane FIFO, hit
+or miss. With no free entry, a head that misses stays in its FIFO, and the top
+holds requests for that slice once its credits run out.
+
+4.3 Scheduler and sub-bank timing
+---------------------------------
+
+The scheduler picks the oldest closed entry for each free sub-bank. Each
+sub-bank runs three stages after its grant in cycle g, and its single port is
+used twice, as listed below.
+
+.. table:: Sub-bank stages
+
+   =========  =======  ==============================================================
+   Cycle      Stage    Action
+   =========  =======  ==============================================================
+   g          grant    entry selected, completion-queue places reserved
+   g+1        RD       SRAM read at the end of the cycle
+   g+2        MOD      read word registered, mask ORed, forwarded data selected
+   g+3        WR       SRAM write at the end of the cycle, resolve
+   =========  =======  ==============================================================
+
+A sub-bank that granted in cycle g may grant again in cycle g+1, but never in
+cycle g+2, because that grant's read would fall on the cycle of the first
+write. The rule is general: no sub-bank grants two cycles after its own
+previous grant. Grants in pairs (g, g+1, g+4, g+5, ...) reach the peak of one
+word every two cycles.
+
+Before it grants an entry, the scheduler reserves one place in the completion
+queue of each port for every slot of that port in the entry. While too few
+places are free, it holds the grant and the entry waits, so no completion is
+ever dropped after bank conflicts.
+
+4.4 Read-modify-write and forwarding
+------------------------------------
+
+MOD takes the WR stage's new word instead of the SRAM output when the two
+stages hold the same address. This is the only case in which a read misses
+an earlier write, since a grant two cycles after another is never made and a
+grant three or more cycles later reads after the write has landed.
+
+The resolve step in each sub-bank's WR stage gives every slot its result from
+the old word and from the slots ahead of it in the entry. A test-and-set wins
+when its bit was 0 in the old word and no older slot of the entry names the
+same bit. A set never wins.
+
+4.5 Completion queues
+---------------------
+
+The slice keeps one completion queue per port. Each queue serves its oldest
+ROB slot first and passes one completion per cycle to the slice output
+register, so at most one completion per port per cycle leaves a slice. Each
+queue holds at least the 8 slots of one entry, so an entry can always be
+granted once the queue has drained.
+
+4.6 Clear
+---------
+
+When ``ctl_clear`` rises, the slice raises ``ctl_clear_busy``, stops taking
+requests from its lane FIFOs and lets its open entries close and complete.
+Once the window and all four sub-banks have drained, it writes zero to the
+256 addresses of every sub-bank, the four in parallel. It then raises
+``ctl_clear_done`` and holds it, taking no request, until ``ctl_clear`` falls.
+Requests sent to the slice meanwhile wait in its lane FIFOs. If ``ctl_clear``
+falls during the sweep, the slice stops after the current word and drops
+``ctl_clear_busy``. A clear takes about 300 ``core_clk`` cycles.
+
+5. Top
+======
+
+5.1 Units
+---------
+
+The top units are listed below with their first cell estimates. A figure
+covers every instance of its unit.
+
+.. table:: Top units
+
+   ======================  ===============================================================  ======
+   Unit                    Function                                                         Cells
+   ======================  ===============================================================  ======
+   ``amo_ingress`` (x2)    input register, segment check, hash, ROB allocation,              1,400
+                           two-entry skid buffer
+   ``amo_dispatch``        per-slice, per-lane channel registers and credit counters         1,200
+   ``amo_rob`` (x2)        128 slots, tag and op in ``amo_rob_sram``, done, won and error    5,000
+                           in flip-flops with five writers, in-order release
+   ``amo_cfg``             AXI4-Lite slave, segment base, window length, clear, counters     2,500
+   reset, scan, gates      reset pipeline, top scan chains, clock gates, hold buffers        1,500
+   total                                                                                    11,600
+   ======================  ===============================================================  ======
+
+The requirements plan 18,000 cells for the top's own logic. The area budget in
+section 13.3 keeps that figure, which leaves room above these estimates.
+
+5.2 Ingress and dispatch
+------------------------
+
+``reqP_ready`` comes from a register and never depends on ``reqP_valid``. The
+port holds it at 0 while its ROB is full, while the slice of its next request
+has no credit, while a clear holds the ports and during a reset and its
+hold-off. The two-entry skid buffer takes the requests that are accepted
+while ``reqP_ready`` falls.
+
+Each request is checked against the ``SEG_BASE`` in force on the edge that
+accepted it. The input register captures a copy of the base together with
+the request, and the subtraction uses that copy in the next cycle, or later
+when the request waits in the skid buffer. A base write or a configuration
+reset therefore never changes the offset of an accepted request.
+
+An out-of-range request completes its own ROB slot with ``error`` set and is
+not dispatched. ``amo_dispatch`` holds one channel register and one credit
+counter per slice and lane. A counter starts at 6, the depth of a lane FIFO,
+and is decremented per request sent and incremented per credit returned.
+
+5.3 Reorder buffers
+-------------------
+
+Each ROB holds 128 slots. The tag and op are written into ``amo_rob_sram``
+once a cycle at allocation and read once a cycle at release, which matches the
+1R1W macro. Done, won and error sit in flip-flops, because up to four slices
+and the ingress complete slots of one buffer in the same cycle. A slot is
+allocated only when it is free, so a read and a write never meet on one
+address. Release is in slot order, one response per cycle, and
+``rspP_valid`` with its payload is held until the response is taken.
+
+5.4 Configuration and clear
+---------------------------
+
+``amo_cfg`` runs on ``cfg_clk`` and holds the AXI4-Lite slave, ``SEG_BASE``,
+``WINDOW``, the clear and the reading of the counters, which count on
+``core_clk``. The clear is a state machine whose states are listed below.
+
+.. table:: Clear state machine
+
+   ===========  ==================  ================================================  =======================================
+   State        ``ctl_clear``       Leaves when                                       Next
+   ===========  ==================  ================================================  =======================================
+   idle         0                   a write of ``CONTROL.CLEAR`` is accepted          request
+   request      1                   all four slices report ``ctl_clear_done``         release
+   release      0                   all four slices have dropped ``ctl_clear_done``   idle, or request if a clear was
+                                                                                      written during release
+   ===========  ==================  ================================================  =======================================
+
+``STATUS.CLEAR_BUSY`` reads 1 in request and release. While it is 1 both
+request ports are held. A write of 1 during request has no further effect.
+
+A core reset during request resets the slices, which start the sweep again
+from the first word when the reset ends, because ``ctl_clear`` is still 1. A
+configuration reset cancels the clear. It returns the state machine to idle
+and forgets a clear written during release. The request ports stay held until
+every slice reports neither busy nor done, and the bitmap is undefined until a
+new clear completes.
+
+6. Pipeline and latency
+=======================
+
+The latency with no bank conflict and a window length of 4 is counted below
+in cycles after the accepting edge.
+
+.. table:: Latency count
+
+   ========  ============================================================
+   Cycle     Step
+   ========  ============================================================
+   0         accepting edge, input register with a copy of ``SEG_BASE``
+   1         subtraction, range check, hash, ROB allocation, dispatch register
+   2         wire to the slice, slice input register
+   3         window compare, allocation (c = 3)
+   4 to 7    entry open for merges (c+1 to c+L)
+   8         scheduler grant (g = 8)
+   9         RD
+   10        MOD
+   11        WR and resolve
+   12        completion queue head, slice output register
+   13        wire to the top, ROB status write
+   14 to 15  ROB SRAM read and output register
+   16        ``rspP_valid`` sampled 1
+   ========  ============================================================
+
+Each step of the window length below 4 removes one cycle, so the nominal
+latency runs from 13 to 16 cycles. The conditions under which the 20-cycle
+limit holds at the pins are given in the port and register guide, section
+5.4.
+
+7. Clocks and modes
+===================
+
+``core_clk`` has a period of 1,250 ps. ``cfg_clk`` has a period of 2,500 ps.
+It is divided by two from the source of ``core_clk`` in the NIC's clock
+controller and reaches the block with its rising edges on rising edges of
+``core_clk``. The two are timed as one synchronous pair, so no synchronizer
+lies between them. Every path between the clocks is timed over 1,250 ps, the
+closest spacing of a launching and a capturing edge, without exceptions. In
+scan shift both clock ports carry a 10,000 ps scan clock.
+
+The two modes are listed below.
+
+.. table:: Modes
+
+   =========  ===================  ==============  =============  ==============================
+   Mode       Clocks               ``test_mode``   ``scan_en``    Clock gates and SRAMs
+   =========  ===================  ==============  =============  ==============================
+   ``func``   800 MHz and 400 MHz  0               0              gates on their enables
+   ``shift``  100 MHz on both      1               1              every gate open through its
+                                                                  test enable, SRAMs idle
+   =========  ===================  ==============  =============  ==============================
+
+No scan chain mixes the two clocks. The SRAM wrappers hold chip enable and write enable low while
+``test_mode`` is 1, so shift never writes the bitmap. The bitmap is undefined
+after power-on and after scan shift, and software clears it before use.
+
+8. Resets
+=========
+
+8.1 One domain alone
+--------------------
+
+Both resets are synchronous and active low. The core reset reaches the top's
+core logic through a reset stage and each slice through a second registered
+stage. A reset of one domain alone has the effects listed below.
+
+.. list-table:: Reset of one domain
+   :header-rows: 1
+   :widths: 12 30 26 32
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Ports during the reset and its hold-off
+   * - ``core_rst_n``
+     - ingress, skid buffers, dispatch registers and credits, ROBs, lane
+       FIFOs, windows, schedulers, sub-bank pipelines, completion queues,
+       clear sweeps, counters, requests in flight (no response)
+     - ``SEG_BASE``, ``WINDOW``, the clear state machine, the bitmap
+     - ``reqP_ready`` and ``rspP_valid`` held 0, ``axil_awready``,
+       ``axil_wready`` and ``axil_arready`` held 0
+   * - ``cfg_rst_n``
+     - AXI4-Lite slave and its transfers, ``SEG_BASE`` and ``WINDOW`` to
+       their defaults, the clear state machine (a running clear is cancelled)
+     - requests in flight with their captured base, counters, the bitmap
+       unless a clear was running
+     - ``reqP_ready`` held 0, every AXI4-Lite ready and valid held 0,
+       responses continue
+
+A core reset alone holds only the AXI4-Lite ready outputs at 0. A write or
+read response that is already valid stays valid with its payload until it is
+taken. The hold-off lasts until the last reset stage has released, at most 8
+``core_clk`` cycles, and longer only while a clear holds the ports.
+
+The root clock gate of a slice must be open during reset, because registers
+with a synchronous reset need clock edges. The slice's reset stage is
+therefore one of the terms of the gate's enable.
+
+8.2 Minimum lengths
+-------------------
+
+``core_rst_n`` must be held low for at least 8 rising edges of ``core_clk``,
+and ``cfg_rst_n`` for at least 4 rising edges of ``cfg_clk``. At power-on both
+are asserted together. Each minimum is the sum of the allowances below.
+
+.. table:: Core reset length, in ``core_clk`` edges
+
+   ================  ==================================================================
+   Edges             Allowance
+   ================  ==================================================================
+   2                 two register stages that carry the reset to every slice
+   2                 slice pipeline, one edge for the root and leaf gates to open on
+                     the reset stage and one for a completion or credit already in
+                     the slice output register to reach the top while it is in reset
+   4                 open handshakes of both clocks, since a transfer between the
+                     clocks is held for one ``cfg_clk`` period and the receiving side
+                     can need a second one to sample it while in reset
+   8                 total
+   ================  ==================================================================
+
+.. table:: Configuration reset length, in ``cfg_clk`` edges
+
+   ================  ==================================================================
+   Edges             Allowance
+   ================  ==================================================================
+   1                 ``amo_cfg`` takes the reset
+   1                 the port hold and the cancel of a clear pass the two register
+                     stages on ``core_clk`` (two ``core_clk`` edges)
+   2                 open handshakes between the clocks, as for the core reset
+   4                 total
+   ================  ==================================================================
+
+The configuration reset also holds ``ctl_clear`` at 0 for at least 8
+``core_clk`` cycles, so every slice sees a cancelled clear fall before a new
+one can rise.
+
+9. Clock tree and gating
+========================
+
+``core_clk`` enters at the west edge at the height of the horizontal channel.
+At the top its trunk runs on M6 and M7 at double spacing to a point between
+the four slice clock pins and then branches equally to them. ``cfg_clk``
+enters at the south edge and its trunk keeps to the same layers. Each slice
+has one root clock gate behind its clock pin.
+
+The slice's input registers (request lanes, ``ctl_``, reset stage), its output
+registers and the root gate's enable logic are not behind the root gate's
+enable. They form about 120 flip-flops. The enable is the OR of their valid
+bits, a busy lane FIFO, window entry, sub-bank or completion queue, a clear
+pending or running, and the reset stage. A request that reaches an idle slice
+is captured by its input register, and that register opens the gate for the
+next edge. In idle the root gate is closed, and the slice clocks only these
+registers and its tree down to the root gate.
+
+Below the root gate the entry, slot, sub-bank, configuration and counter
+registers sit behind their own gates, and at the top the ROB groups,
+configuration and counters do the same. Every register in the block is at
+the same gating depth. A group with no enable of its own, the ungated side of
+each slice included, sits behind an always-enabled gate at that depth, so the
+tree builder balances like against like.
+
+The trunk is every clock net from a clock pin down to the clock inputs of the
+last gating level. Leaf nets, which drive register clock pins, are not trunk
+and route freely. In each slice the trunk runs on M5 and M6 at double
+spacing, held there by a non-default rule and layer assignment. The targets
+are listed below.
+
+.. table:: Clock tree targets
+
+   =======================  =================
+   Item                     Target
+   =======================  =================
+   insertion, ``core_clk``  600 ps
+   insertion, ``cfg_clk``   700 ps
+   skew within a slice      80 ps
+   skew across the block    100 ps
+   =======================  =================
+
+``core_clk`` and ``cfg_clk`` are balanced to one common insertion delay, so the
+paths between them carry no more skew than the block limit. The common delay
+must meet the 600 ps of ``core_clk``, which leaves the ``cfg_clk`` limit with
+100 ps to spare. One gate level costs 55 to 95 ps, which is why mixed gating
+depths could not meet the 80 ps within a slice.
+
+10. Floorplan
+=============
+
+The four slices stand in a 2 by 2 array east of a strip of top logic. The
+regions are listed below.
+
+.. table:: Floorplan regions
+
+   ==========================  ============================================================
+   Region                      Contents
+   ==========================  ============================================================
+   west strip, north half      port 0 ingress, ROB 0 and its SRAM
+   west strip, south half      port 1 ingress, ROB 1 and its SRAM
+   west strip, south end       ``amo_cfg``, beside the AXI4-Lite pins
+   horizontal channel          buses to the east slices and their channel registers
+   vertical channel            separates the west and east slices
+   north slices                placed R0
+   south slices                placed MX
+   ==========================  ============================================================
+
+Each channel is at most 12 um wide. The orientations put the interface, clock
+and reset pins of every slice on the side that faces the horizontal channel.
+In each slice the four SRAMs stand along its outer edge, each RMW pipeline
+beside the pin edge of its SRAM, and the window and scheduler near the
+interface. The west mouth of the horizontal channel carries about 340
+signals, 45% of its tracks, and its congestion is checked at global route.
+
+The first size of a slice is near 115 by 115 um, placed near 48% so that it
+reaches 52% after clock tree, repair and hold buffers. Utilization is counted
+on the routed database as standard cells and macros over the core area. The
+block is then near 275 by 250 um, an aspect of 1.1 within the allowed 1.0 to
+1.3. Request and response pins are on the west edge, facing the packet
+pipeline, and the AXI4-Lite pins are on the south edge. The outline is fixed
+from the first routed areas at RTL freeze, and the areas are recorded in the
+run table in runs/.
+
+11. Power grid and routing
+==========================
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. The grid layers are listed below.
+
+.. table:: Power grid
+
+   =======  =============================================================================
+   Level    Grid
+   =======  =============================================================================
+   slice    M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   top      M7, M8 and M9 straps, slice supply pins joined from M7
+   =======  =============================================================================
+
+In each slice one M6 track in four is reserved for the NIC's own routing, as a
+band of 8 tracks in every 32. At the 64 nm M6 pitch a band is 0.512 um wide in
+every 2.048 um. The bands are held by routing blockages in the slice and by the
+slice abstract at the top. The M6 straps and supply pins of the slice lie
+between the bands.
+
+The block is fed at bump sites on a 50 um pitch for each rail on M9, and
+sign-off is given each bump as its pad area on the M9 straps. The 3% static
+IR-drop budget of each rail is split into 0.5% within a slice and 2.5% at the
+top, because the two drops add. The macro currents are taken as 3 mW for each
+fakeram_256x64 and 2 mW for each fakeregfile_128x64.
+
+12. Manufacturability rules
+===========================
+
+The rules below are set up by script on the installed kit and are measured by
+a rule report on each routed database.
+
+.. table:: Manufacturability rules
+
+   ====================  ======================================================  ==============================
+   Rule                  Implementation                                          Measure
+   ====================  ======================================================  ==============================
+   clock trunk layers    M5 and M6 in slices, M6 and M7 at the top, double       at least 95% of trunk length
+                         spacing, non-default rule and layer assignment          on the assigned layers
+   placement padding     one site on each side of every flip-flop and every      every listed cell padded
+                         cell with five or more signal pins, set by a query
+                         on the libraries before each legalization
+   reserved tracks       one M6 track in four over each slice                    no signal wire on them
+   ====================  ======================================================  ==============================
+
+13. Budgets
+===========
+
+13.1 Slice ports
+----------------
+
+Every slice port path is a register and at most a buffer on the slice side.
+With 40% of the period (500 ps) outside on each side, the slice keeps
+1,250 - 500 - 40 = 710 ps for that path, several times what a clock-to-output
+delay, or a buffer and a setup time, takes. The top in turn gets 500 ps from
+its launching register to a slice input pin, and from a slice output pin to
+its capturing register, for the channel wire. The budgets split the check
+between the levels, and the flat timing across the hierarchy times the whole
+path.
+
+13.2 Top ports
+--------------
+
+The inside budgets of the top ports follow from the limits, less the 40 ps
+setup uncertainty.
+
+.. table:: Top port budgets
+
+   ===============  ===========  ===========  ============  ==========================
+   Interface        Period       Outside      Inside        Path inside
+   ===============  ===========  ===========  ============  ==========================
+   requests in      1,250 ps     550 ps       660 ps        pin to ingress register
+   ``reqP_ready``   1,250 ps     500 ps       710 ps        register to pin
+   responses out    1,250 ps     500 ps       710 ps        ROB output register to pin
+   ``rspP_ready``   1,250 ps     550 ps       660 ps        pin to ROB release logic
+   AXI4-Lite        2,500 ps     1,300 ps     1,160 ps      pin to ``amo_cfg``, both ways
+   ===============  ===========  ===========  ============  ==========================
+
+The ingress and ROB registers stand in the west strip beside their pins, and
+``amo_cfg`` beside the AXI4-Lite pins, so each inside path is short.
+
+13.3 Cells and area
+-------------------
+
+The cell budget is 4 x 24,000 + 18,000 = 114,000 placed cells. The slice
+estimates come to 23,000 and the top's to 11,600, both inside it. The slice
+core is 113.0 by 113.1 um, or 12,786 um^2. Its four fakeram_256x64 macros
+measure 16.72 by 42.0 um each, 2,809 um^2 together, which is 22.0% of the core.
+At 48% placed the standard cells may then take 3,328 um^2 (26.0%), an average
+of 0.139 um^2 for each of 24,000 cells. At 52% routed they may take 3,840 um^2,
+so clock tree, repair and hold buffers may add up to 15% of the placed
+standard-cell area. The measured cell counts and areas are recorded in the run
+table in runs/.
+
+The two fakeregfile_128x64 macros measure 8.36 by 33.6 um and fit the west
+strip, which is about 32 um wide after two slices and a channel are taken from
+the 275 um width. The 250 um height holds two slices and the channel
+(242.6 um) with the block's edge margin.
+
+13.4 Sub-bank load
+------------------
+
+Two requests per cycle spread over 16 sub-banks give at most 0.125 words a
+cycle per sub-bank, less where requests merge. A sub-bank completes one word
+every two cycles, so it is busy at most a quarter of the time. Each slice
+receives a mean 0.5 requests a cycle against two lanes, and returns a mean 0.5
+completions a cycle against one per port.
+
+13.5 Latency
+------------
+
+The nominal latency of 16 cycles leaves 4 cycles against the limit of 20 for
+completion queueing and release order. Because an entry closes a fixed time
+after it opens, completions leave a slice at no more than the rate at which
+its requests arrived, and the queue serves the oldest ROB slot first.
+
+13.6 Clock gating
+-----------------
+
+The window alone holds at least 16 x 194 = 3,104 flip-flops in a slice (bank,
+address, mask and eight slots of 15 bits per entry). The roughly 120 flip-flops
+on the ungated side are then under 4% of its flip-flops, well inside the 10% that the
+90% target allows. The measured share is recorded in the run table in runs/.
+
+14. Verification
+================
+
+A reference model gives the expected response of each request in acceptance
+order and accepts any interleaving of the two ports that keeps the ordering
+rules of the port and register guide, section 5.2. The self-checking top
+testbench checks the block against it. Every run starts with a clear. The
+sustained workload drives both ports in every cycle with random vertices
+inside the segment, takes every response, and prints
+``FIGURE requests_per_cycle``. An idle run with clocks on and no traffic gives
+the activity for idle power. Two Murphi models check the window, the
+read-modify-write forwarding and the reorder release (``make model``).
+
+Each level has its own sign-off configuration. The slice is tested where it
+stands, by the top testbench. The project's own scripts measure utilization,
+skew, insertion delay, the SLVT share, clock-gated flip-flops, idle over
+full-load power, the rule report, scan shift through every chain, flat timing
+across the hierarchy and the four-state reset simulation. Their figures are
+recorded in the run table in runs/.
