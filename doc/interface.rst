@@ -288,9 +288,9 @@ power-on and after scan shift.
 While ``STATUS.CLEAR_BUSY`` is 1 both request ports hold ``reqP_ready`` at 0.
 Requests whose responses were delivered before the clear was accepted took
 effect before it, and requests accepted after ``CLEAR_BUSY`` returns to 0 see
-the cleared bitmap. A request accepted near the acceptance of the clear
-write can take effect before or after the clear, and keeps the rules of
-section 5.2 on whichever side it falls. Software that needs an exact
+the cleared bitmap. A request accepted within 8 ``core_clk`` cycles after the acceptance of
+the clear write can take effect before or after the clear, and keeps the
+rules of section 5.2 on whichever side it falls. Software that needs an exact
 boundary waits for every response before it writes ``CONTROL.CLEAR``.
 
 A core reset during a clear restarts it from the first word once the reset
@@ -305,10 +305,13 @@ clearing.
 7.1 One domain alone
 --------------------
 
-A reset of one clock domain alone has the effects below. The hold-off is
-the time after the reset port returns to 1 during which the internal reset
-stages still release. It lasts at most 8 ``core_clk`` cycles, and longer
-only while a clear holds the ports (section 6).
+A reset of one clock domain alone has the effects below. The port values
+in the last column hold from the second rising edge of the port's own clock
+after the reset is first sampled low, and until the hold-off ends. The
+hold-off is the time after the reset port returns to 1 during which the
+internal reset stages still release. It ends at most 8 ``core_clk`` cycles
+after the last edge that sampled the reset low, and later only while a clear
+holds the ports (section 6).
 
 .. table:: Reset of one domain
 
@@ -378,8 +381,8 @@ returns 0.
 ``CONTROL`` bits are taken only when byte 0 is strobed. The counters count in
 the ``core_clk`` domain, wrap at 2^32, are set to 0 by a core reset and by
 ``COUNT_RESET``, and keep their values through a configuration reset. A read
-returns the count at some ``core_clk`` edge between the read's address
-handshake and its data handshake. Once every response has been delivered,
+returns the count at some ``core_clk`` edge between 2 cycles before the
+read's address handshake and its data handshake. Once every response has been delivered,
 ``WORD_COUNT`` plus ``MERGE_COUNT`` equals the number of in-range requests
 accepted since the counters were last set to 0.
 

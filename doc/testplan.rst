@@ -94,8 +94,9 @@ the bitmap is undetermined until the next clear completes.
 -------------
 
 Reads of ``ID``, ``CONTROL``, ``SEG_BASE``, ``WINDOW`` and unmapped addresses
-are exact. ``STATUS`` must read busy from 2 to 64 ``core_clk`` cycles after a
-clear is accepted or after a core reset that meets a running clear. A busy
+are exact. A ``STATUS`` read whose address handshake lies 2 to 64
+``core_clk`` cycles after a clear is accepted, or after a core reset that
+meets a running clear, must read busy. A busy
 read also proves that the request ports were held: a request accepted more
 than 8 cycles after the clear write, and no later than the address handshake
 of a read that still returns busy, is an error.
@@ -145,8 +146,8 @@ edges.
 4. Runs
 =======
 
-The runs, their plusargs and their length on the RTL are listed below. Each
-run is started with ``+seed=1`` unless another seed is given, and
+The runs, their plusargs and their length on the RTL are listed below. The
+bench configuration adds a seed to most runs (``+seed=N``, default 1), and
 ``+period_ns`` follows last.
 
 .. table:: Runs
@@ -158,22 +159,22 @@ run is started with ``+seed=1`` unless another seed is given, and
                                                    ``workload_start_ns``,
                                                    ``workload_end_ns``
    ``+test=idle``          4,400   5 us            ``idle_start_ns``, ``idle_end_ns``
-   ``+test=collisions``    1,500   2 us
+   ``+test=collisions``    1,800   2 us
    ``+test=axil``          1,600   2 us
-   ``+test=clear``         3,800   5 us
-   ``+test=range``         2,900   4 us
+   ``+test=clear``         5,300   7 us
+   ``+test=range``         2,400   3 us
    ``+test=core_reset``    5,400   7 us
    ``+test=cfg_reset``     1,800   2 us
-   ``+test=reset_min``     16,200  20 us
+   ``+test=reset_min``     16,300  20 us
    ``+test=first_access``  4,200   5 us
-   ``+test=hot``           2,600   3 us            ``hot_rate_port0``,
+   ``+test=hot``           3,400   4 us            ``hot_rate_port0``,
                                                    ``hot_rate_port1``
-   ``+test=latency``       4,300   5 us            ``max_latency_cycles``,
+   ``+test=latency``       4,700   6 us            ``max_latency_cycles``,
                                                    ``isolated_latency_cycles``
    ======================  ======  ==============  ===================================
 
-Every run also prints ``FIGURE cycles``. The twelve runs take about 54,000
-``core_clk`` cycles together.
+Every run also prints ``FIGURE cycles``. The twelve runs take about 57,000
+``core_clk`` cycles and 7 seconds of simulation together.
 
 4.1 workload
 ------------
@@ -207,6 +208,9 @@ The run sends directed cases that meet on one word or one bit:
 - 44 requests to one word from both ports, more than a merge group holds,
   with repeated bits, followed by a check that ``MERGE_COUNT`` is not 0 and
   that ``WORD_COUNT`` plus ``MERGE_COUNT`` is exact
+- 12 back-to-back requests to fresh bits of one word in each of the 16
+  sub-banks, a quarter of them sets, in three rounds, so that every slot of
+  a full merge group carries a request whose outcome is known
 - 40 distinct words of one slice to fill its window, then both ports on one
   bit of its first word
 - 1,400 requests to four words while ``WINDOW`` is written to lengths 1, 3,
@@ -234,7 +238,12 @@ runs. Covers guide 3.3 and 8.
 ---------
 
 The run takes 256 fresh bits by test-and-set, waits 200 idle cycles, clears
-and takes them again, and each must win. It then writes a clear against
+and takes them again, and each must win. Next, bits 1 to 63 of the word at
+address 0 of every sub-bank are set, both ports stream sets to bit 0 of those
+words, and a clear is written into the stream. Since the sweep starts at
+address 0, a read-modify-write still in flight when a slice starts clearing
+would write bits 1 to 63 back, so after the clear each of them must win
+again. The run then writes a clear against
 traffic on both ports in a span of 8,192 bits. Requests near the clear fall
 on either side as section 6 allows. Next a clear is written twice in a row
 and once more as soon as it completes, after which ``WORD_COUNT`` must still
@@ -321,7 +330,11 @@ guide 4. Covers review finding R1.
 In eight cases one port sends 24 distinct words to one slice to fill its
 window and then a test-and-set to one bit, in the same slice or the next,
 while the other port sends two test-and-sets to that bit a few cycles
-later. Exactly one wins, from either port. Both ports then send to 64 words
+later. Exactly one wins, from either port. Next, each port repeats 60 times
+three requests to distinct words of one sub-bank followed by five requests
+to one word of another sub-bank of the same slice. The backlog keeps the
+window full, and the bursts merge into whichever entries free up, so every
+entry fills its slots from both lanes. Both ports then send to 64 words
 of one slice and sub-bank for 1,800 cycles. Their accept rates over the last
 1,500 cycles are printed, and neither may be 0 or below a third of the
 other. ``MERGE_COUNT`` and ``STALL_COUNT`` must then be non-zero. Covers
@@ -334,14 +347,18 @@ Every response in the timed phases must arrive within 20 cycles. The first
 phase sends four distinct words to the four sub-banks of one slice in two
 cycles and fills the rest of each 5-cycle period with the other slices, so
 no sub-bank sees two words within 4 cycles. The second phase is a random
-stream planned under the same rule, at window lengths 4 and 1. A request
-whose sub-bank did see another word within 4 cycles, for example after a
-stall, is excluded from the bound. Then an isolated request to each slice at
-each window length must take exactly one cycle less per step of length below
-4. Last, with both response ports held at 0, each port must accept between
-128 and 132 requests and then stop. Port 0 must resume when its responses
-are taken while port 1 stays stopped. Covers guide 5.3 and 5.4, and review
-finding R4.
+stream planned under the same rule. The third sends both ports to one word
+for 5 cycles at a time, moving to the next sub-bank each time, so that
+entries carry several slots of each port and the completion path holds
+several completions per port at once. The first two phases are repeated at
+a window length of 1. A request whose sub-bank did see another word within 4
+cycles, for example after a stall, is excluded from the bound.
+
+Then an isolated request to each slice at each window length must take
+exactly one cycle less per step of length below 4. Last, with both response
+ports held at 0, each port must accept between 128 and 132 requests and then
+stop. Port 0 must resume when its responses are taken while port 1 stays
+stopped. Covers guide 5.3 and 5.4, and review finding R4.
 
 5. Coverage of the design review
 ================================
@@ -383,6 +400,7 @@ The bench reads them as follows.
   what they read.
 - ``STALL_COUNT`` has no exact value at the pins. It is checked to be 0
   after a counter reset with no traffic and non-zero on a hot sub-bank.
-- Merging is checked only for a back-to-back burst to one word and for the
-  sum of ``WORD_COUNT`` and ``MERGE_COUNT``.
+- Merging is checked only as a non-zero ``MERGE_COUNT`` after a burst to one
+  word and on a hot sub-bank, and through the sum of ``WORD_COUNT`` and
+  ``MERGE_COUNT``.
 - Counter wrap at 2^32 and scan shift are not run.

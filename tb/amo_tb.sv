@@ -1243,11 +1243,12 @@ module amo_tb;
     bitmap_clear();
     claim_again(bits);
 
-    // Every other bit of these words was set before the clear, so a word
-    // written back by a late read-modify-write would show them set again.
+    // Bits 1 to 63 of these words are set before the clear and bit 0 is
+    // written while it starts. The sweep begins at address 0, so a
+    // read-modify-write still in flight there would write bits 1 to 63 back.
     words.delete();
     for (int slice = 0; slice < 4; slice++) begin
-      for (int bank = 0; bank < 4; bank++) words.push_back(word_at(slice, bank, $urandom_range(255, 0)));
+      for (int bank = 0; bank < 4; bank++) words.push_back(word_at(slice, bank, 0));
     end
     foreach (words[i]) begin
       for (int position = 1; position < 64; position++) push(position % 2, vertex_of(words[i], position), OP_TEST_SET);
