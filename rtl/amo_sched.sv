@@ -41,9 +41,11 @@ module amo_sched
   // ==========================================================================
   // Grants
   // ==========================================================================
+  // Allocation order is total among busy entries, so a sub-bank with a closed
+  // entry always has an oldest one, and the grant valid needs no priority.
   for (genvar b = 0; b < SUB_BANKS; b++) begin : g_grant
     assign grant[b]       = bank_closed[b] & oldest & {WINDOW_DEPTH{~grant_blocked[b]}};
-    assign grant_valid[b] = |grant[b];
+    assign grant_valid[b] = |bank_closed[b] & ~grant_blocked[b];
     assign bank_stall[b]  = |bank_closed[b] & grant_blocked[b];
   end
 
@@ -52,7 +54,7 @@ module amo_sched
   // ==========================================================================
   for (genvar b = 0; b < SUB_BANKS; b++) begin : g_check
     grant_onehot : assert property (@(posedge clk) disable iff (!rst_n) (grant[b] & (grant[b] - 1'b1)) == '0);
-    grant_served : assert property (@(posedge clk) disable iff (!rst_n) ~(|bank_closed[b] & ~grant_blocked[b]) | grant_valid[b]);
+    grant_served : assert property (@(posedge clk) disable iff (!rst_n) grant_valid[b] == (|grant[b]));
   end
 
 endmodule

@@ -4,7 +4,7 @@
 module amo_slice
   import amo_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 10
 )
 (
   // ---- Clock and reset -----------------------------------------------------
@@ -195,6 +195,8 @@ module amo_slice
   logic                                                     window_busy;
   logic [1:0]                                               merged_count;
   logic                                                     clear_busy;
+  logic                                                     clear_done;
+  logic                                                     intake_hold;
   logic                                                     clear_active;
   logic                                                     clear_write;
   logic [ADDR_WIDTH-1:0]                                    clear_addr;
@@ -217,7 +219,7 @@ module amo_slice
     .held_addr       (held_addr),
     .fresh_bank      (fresh_bank),
     .fresh_addr      (fresh_addr),
-    .intake_hold     (clear_busy),
+    .intake_hold     (intake_hold),
     .window_len      (window_len),
     .entry_closed    (entry_closed),
     .entry_bank      (entry_bank),
@@ -319,14 +321,16 @@ module amo_slice
     .test_mode      (test_mode),
     .ctl_clear      (ctl_clear),
     .ctl_clear_busy (clear_busy),
-    .ctl_clear_done (ctl_clear_done),
+    .ctl_clear_done (clear_done),
     .drained        (~window_busy & ~|rmw_busy),
+    .intake_hold    (intake_hold),
     .clear_active   (clear_active),
     .clear_write    (clear_write),
     .clear_addr     (clear_addr)
   );
 
   assign ctl_clear_busy = clear_busy;
+  assign ctl_clear_done = clear_done;
 
   // ==========================================================================
   // Root clock gate enable

@@ -248,10 +248,10 @@ module amo_window
   // ==========================================================================
   // Entries
   // ==========================================================================
-  // The gates of the entry registers open for every write that this cycle
-  // could make, from registered state alone, and the late decision only
-  // selects the data. This keeps the match and allocation off the clock gate
-  // enables.
+  // The state gates open for every change that this cycle could make, from
+  // registered state alone, because the state takes its full next value. The
+  // word and slot gates open on the write itself, which saves a hold select
+  // on each of their bits.
   logic [WINDOW_DEPTH-1:0] entry_granted;
 
   for (genvar e = 0; e < WINDOW_DEPTH; e++) begin : g_entry
@@ -307,11 +307,6 @@ module amo_window
     assign position         = filled_below & ~request_filled[e];
     assign position_after   = {position[ENTRY_SLOTS-2:0], 1'b0};
 
-    logic [ENTRY_SLOTS-1:0] slot_could;
-
-    assign slot_could = ((position | position_after) & {ENTRY_SLOTS{entry_open[e] & any_lane}})
-                      | ((FIRST_SLOT | SECOND_SLOT) & {ENTRY_SLOTS{could_allocate}});
-
     assign slot_write0 = (FIRST_SLOT & {ENTRY_SLOTS{allocate0[e]}})
                        | (position & {ENTRY_SLOTS{merge0}});
     assign slot_write1 = (FIRST_SLOT & {ENTRY_SLOTS{allocate1[e]}})
@@ -345,7 +340,7 @@ module amo_window
 
     amo_clock_gate u_control_gate (
       .clk         (clk),
-      .enable      (could_allocate | open_q | grant_here | resolve_here | drained | reset),
+      .enable      (could_allocate | open_q | entry_closed[e] | resolve_here | drained | reset),
       .test_enable (test_mode),
       .gated_clk   (control_clk)
     );
@@ -381,14 +376,14 @@ module amo_window
 
     amo_clock_gate u_key_gate (
       .clk         (clk),
-      .enable      (could_allocate | reset),
+      .enable      (allocate[e] | reset),
       .test_enable (test_mode),
       .gated_clk   (key_clk)
     );
 
     always_ff @(posedge key_clk) begin
-      bank_q <= allocate0[e] ? head_bank[0] : (allocate1[e] ? head_bank[1] : bank_q);
-      addr_q <= allocate0[e] ? head_addr[0] : (allocate1[e] ? head_addr[1] : addr_q);
+      bank_q <= allocate0[e] ? head_bank[0] : head_bank[1];
+      addr_q <= allocate0[e] ? head_addr[0] : head_addr[1];
     end
 
     assign entry_bank[e] = bank_q;
@@ -404,19 +399,17 @@ module amo_window
 
       amo_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (slot_could[s] | reset),
+        .enable      (slot_write0[s] | slot_write1[s] | reset),
         .test_enable (test_mode),
         .gated_clk   (slot_clk)
       );
 
       always_ff @(posedge slot_clk) begin
-        port_q     <= slot_write0[s] ? 1'b0 : (slot_write1[s] | port_q);
-        op_q       <= slot_write0[s] ? head_op[0] : (slot_write1[s] ? head_op[1] : op_q);
-        bit_q      <= slot_write0[s] ? head_bit[0] : (slot_write1[s] ? head_bit[1] : bit_q);
-        rob_slot_q <= slot_write0[s] ? head_slot[0] : (slot_write1[s] ? head_slot[1] : rob_slot_q);
+        port_q     <= ~slot_write0[s];
+        op_q       <= slot_write0[s] ? head_op[0] : head_op[1];
+        bit_q      <= slot_write0[s] ? head_bit[0] : head_bit[1];
+        rob_slot_q <= slot_write0[s] ? head_slot[0] : head_slot[1];
       end
-
-      slot_gate_covers : assert property (@(posedge clk) disable iff (reset) ~(slot_write0[s] | slot_write1[s]) | slot_could[s]);
 
       assign request_port[e][s] = port_q;
       assign request_op[e][s]   = op_q;
@@ -489,12 +482,12 @@ module amo_window
 
     always_ff @(posedge age_clk) begin
       if (allocate[e])
-        older_q <= (entry_busy | (allocate0 & {WINDOW_DEPTH{allocate1[e]}})) & OTHERS;
+        older_q <= entry_busy | (allocate0 & {WINDOW_DEPTH{allocate1[e]}});
       else
         older_q <= older_q & ~allocate;
     end
 
-    assign entry_older[e] = older_q;
+    assign entry_older[e] = older_q & OTHERS;
   end
 
   // ==========================================================================

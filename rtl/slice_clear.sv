@@ -16,6 +16,7 @@ module slice_clear
 
   // ---- Slice ---------------------------------------------------------------
   input  logic                  drained,
+  output logic                  intake_hold,
   output logic                  clear_active,
   output logic                  clear_write,
   output logic [ADDR_WIDTH-1:0] clear_addr
@@ -56,6 +57,9 @@ module slice_clear
     end
   end
 
+  // Intake stops from the first cycle the request is seen and stays stopped
+  // until it falls, also after done.
+  assign intake_hold  = clear_request | ctl_clear_busy | ctl_clear_done;
   assign clear_active = ctl_clear_busy | (clear_request & ~ctl_clear_done);
 
   // ==========================================================================
