@@ -1,0 +1,84 @@
+# ==============================================================================
+# config.mk : ORFS setup of the amo_slice partition
+# ==============================================================================
+SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+AMO_ROOT   := $(abspath $(SLICE_FLOW)/../..)
+export FLOW_LIB := $(AMO_ROOT)/flow/lib
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = amo_slice
+export DESIGN_NICKNAME = amo_slice
+
+SLICE_DESIGN_JSON ?= $(AMO_ROOT)/designs/amo_slice.json
+SLICE_RTL ?= $(addprefix $(AMO_ROOT)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN_JSON)))
+
+# The behavioural clock gate gives way to the ICG mapping.
+export VERILOG_FILES = $(filter-out %/amo_clock_gate.sv,$(SLICE_RTL)) $(FLOW_LIB)/amo_clock_gate.v
+export SDC_FILE      = $(AMO_ROOT)/constraints/amo_slice_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ------------------------------------------------------------------------------
+# Corners and threshold voltages
+# ------------------------------------------------------------------------------
+# LVT is named first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT   = LVT RVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The core is square and sized from the netlist after the scan swap, cells
+# and macros together, so that the slice is near 48% once placed and repaired.
+export CORE_UTILIZATION  = 48.5
+export CORE_ASPECT_RATIO = 1
+export CORE_MARGIN       = 1.08
+
+export PRE_FLOORPLAN_TCL  = $(SLICE_FLOW)/netlist.tcl
+export FOOTPRINT_TCL      = $(SLICE_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(SLICE_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_LIB)/reserve_tracks.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY                      = 0.58
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export GPL_TIMING_DRIVEN                  = 1
+export GPL_ROUTABILITY_DRIVEN             = 1
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
+export POST_RESIZE_TCL       = $(FLOW_LIB)/supplies.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_LIB)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
+
+# Padding is held only in the session, so every later legalization sets it.
+export PRE_CTS_TCL          = $(FLOW_LIB)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/padding.tcl
+
+# Margins of the placement repair, in ps.
+export PLACE_SETUP_MARGIN = 0
+export PLACE_HOLD_MARGIN  = 10

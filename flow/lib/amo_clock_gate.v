@@ -1,0 +1,19 @@
+// ============================================================================
+// amo_clock_gate.v : clock gate wrapper mapped to the ASAP7 ICG
+// ============================================================================
+// Read at synthesis in place of rtl/amo_clock_gate.sv.
+module amo_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

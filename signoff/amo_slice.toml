@@ -1,0 +1,56 @@
+# amo_slice: sign-off configuration of one slice partition
+include = "signoff/amo_slice.limits.toml"
+design = "designs/amo_slice.json"
+
+[files]
+synth = "build/flow_slice/results/asap7/amo_slice/base/1_2_yosys.v"
+odb = "build/flow_slice/results/asap7/amo_slice/base/6_final.odb"
+gds = "build/flow_slice/results/asap7/amo_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Only in the top's bench, which tests the slice where it stands.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/amo_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amo_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets of the slice, 40% of the period on each side
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched after placement"
