@@ -58,8 +58,8 @@ The findings are listed below with the test or run that covers each.
        one slice completed two entries a cycle against one resolve, and the
        latency reached 21 cycles with no bank conflict.
      - high
-     - One resolve step in each sub-bank's WR stage, and completion queues
-       that serve the oldest ROB slot first.
+     - One resolve step in each sub-bank's WR stage, and a completion select
+       that serves the oldest entry first.
      - ``test=latency`` (20-cycle assertion), pipeline model (``make model``)
    * - R5
      - A configuration reset in mid-traffic returned the segment base to its
@@ -128,7 +128,7 @@ the reason given.
      - ``test=range``
    * - Lane 1 hits an entry with one free slot in the same cycle as lane 0.
      - low
-     - Lane 1 does not merge, and its bit stays out of the mask.
+     - Lane 1 does not merge and waits at its FIFO head for the next cycle.
      - ``test=collisions``, window model
    * - Clear busy read 0 during the 5-cycle round trip to the slices.
      - low
@@ -190,9 +190,9 @@ below are listed with their fix, cover and status.
        both ports busy, 14 different words and then twelve full entries give
        96 completions in about 24 cycles, against one per port per cycle.
      - high
-     - The scheduler reserves completion-queue places for all of an entry's
-       slots of each port before it grants, and holds the grant while too few
-       are free.
+     - No completion queue is built. Each window entry keeps its slots and their
+       results until its last completion has left, so completions wait in the
+       window, which holds back new requests instead of dropping any.
      - ``test=hot``, pipeline model
      - fixed in the specification, test not yet run
    * - S2

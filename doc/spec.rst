@@ -158,30 +158,38 @@ estimates. A figure covers every instance of its unit.
    Unit                        Function                                                      Cells
    ==========================  ============================================================  ======
    ``slice_ingress``           two lane FIFOs of 6 entries, credit return to the top            900
-   ``amo_window``              ``WINDOW_DEPTH`` entries, each with bank, address, 64-bit     11,000
-                               mask, age and 8 request slots (port, ROB slot, bit, op)
+   ``amo_window``              ``WINDOW_DEPTH`` entries, each with bank, address, age and    11,000
+                               8 request slots (port, ROB slot, bit, op, result)
    ``amo_sched``               oldest-first pick of a closed entry for each free sub-bank     1,500
    ``amo_rmw`` (x4)            read, modify and write of one sub-bank with forwarding         2,800
    ``amo_resolve`` (x4)        old bits and the oldest-first priority encode                  2,400
-   ``slice_resp``              completion queues, one completion per port per cycle             600
+   ``slice_resp``              oldest-first completion select, one per port per cycle           600
    ``slice_clear``, control    clear sweep, control, root clock gate, scan                    1,000
    hold buffers                SRAM inputs and shift paths                                    2,800
    total                                                                                     23,000
    ==========================  ============================================================  ======
 
 A window entry costs about 690 cells (11,000 over 16 entries), so the accepted
-range of ``WINDOW_DEPTH`` moves a slice by about 5,500 cells either way.
+range of ``WINDOW_DEPTH`` moves a slice by about 5,500 cells either way. The
+first synthesis at 16 entries came to 29,098 cells in Yosys and 39,181 in the
+flow's mapping, so ``WINDOW_DEPTH`` is set to 10, the smallest depth at which
+the testbench keeps both the sustained rate and the 20-cycle latency. At 8
+entries ``test=latency`` measured 21 to 22 cycles. The counts per depth are
+in the run table under runs/.
 
 4.2 Window
 ----------
 
 The window compares both lanes against every open entry and against each
-other in one cycle. A hit ORs the request's bit into the entry's mask and
-appends a slot. A miss allocates an entry. Lane 0 is older than lane 1 within
+other in one cycle. A hit appends a slot that holds the request's bit. A miss allocates an entry. Lane 0 is older than lane 1 within
 a cycle. When both lanes miss and only one entry is free, the lanes take it
 in turn, so neither port starves. When both lanes hit an entry with one free
-slot, lane 1 does not merge, its bit stays out of that entry's mask and it is
-handled as a miss.
+slot, lane 1 does not merge and stays at its FIFO head. In the next cycle it
+finds the entry closed and opens a new one. When both lanes miss on one word,
+lane 0 opens the entry and lane 1 joins it in the same cycle. New entries
+take the two lowest-numbered free entries. The turn between the lanes for a
+single free entry changes only when both miss, and lane 0 has the first turn
+after reset.
 
 An entry allocated in cycle c fixes its closing cycle at c+L, where L is the
 window length (1 to 4) in force at allocation, and takes merges in cycles c+1
@@ -205,9 +213,9 @@ used twice, as listed below.
    =========  =======  ==============================================================
    Cycle      Stage    Action
    =========  =======  ==============================================================
-   g          grant    entry selected, completion-queue places reserved
+   g          grant    oldest closed entry of the sub-bank selected
    g+1        RD       SRAM read at the end of the cycle
-   g+2        MOD      read word registered, mask ORed, forwarded data selected
+   g+2        MOD      read word registered, slot bits ORed, forwarded data selected
    g+3        WR       SRAM write at the end of the cycle, resolve
    =========  =======  ==============================================================
 
@@ -217,15 +225,19 @@ write. The rule is general: no sub-bank grants two cycles after its own
 previous grant. Grants in pairs (g, g+1, g+4, g+5, ...) reach the peak of one
 word every two cycles.
 
-Before it grants an entry, the scheduler reserves one place in the completion
-queue of each port for every slot of that port in the entry. While too few
-places are free, it holds the grant and the entry waits, so no completion is
-ever dropped after bank conflicts.
+An entry keeps its slots after its grant and receives their results from the
+resolve step, so the window itself holds every completion until it leaves.
+The scheduler therefore needs no reservation, and no completion can be
+dropped after bank conflicts. The cost is a longer entry life, about 10
+cycles against 6, which is why the window depth and the latency limit are
+judged together.
 
 4.4 Read-modify-write and forwarding
 ------------------------------------
 
-MOD takes the WR stage's new word instead of the SRAM output when the two
+No 64-bit mask is stored. MOD forms the mask as the OR of the decoded bits of
+the entry's filled slots and ORs it into the old word. MOD takes the WR
+stage's new word instead of the SRAM output when the two
 stages hold the same address. This is the only case in which a read misses
 an earlier write, since a grant two cycles after another is never made and a
 grant three or more cycles later reads after the write has landed.
@@ -235,14 +247,14 @@ the old word and from the slots ahead of it in the entry. A test-and-set wins
 when its bit was 0 in the old word and no older slot of the entry names the
 same bit. A set never wins.
 
-4.5 Completion queues
----------------------
+4.5 Completions
+---------------
 
-The slice keeps one completion queue per port. Each queue serves its oldest
-ROB slot first and passes one completion per cycle to the slice output
-register, so at most one completion per port per cycle leaves a slice. Each
-queue holds at least the 8 slots of one entry, so an entry can always be
-granted once the queue has drained.
+For each port, ``slice_resp`` takes the oldest entry (by allocation) that holds
+a resolved slot of that port not yet sent, and sends its lowest such slot to
+the slice output register. At most one completion per port per cycle leaves a
+slice. An entry is freed one cycle after its last completion has left. One age
+matrix (entry by entry) orders both the scheduler's pick and this select.
 
 4.6 Clear
 ---------
@@ -362,7 +374,7 @@ in cycles after the accepting edge.
    9         RD
    10        MOD
    11        WR and resolve
-   12        completion queue head, slice output register
+   12        completion select, slice output register
    13        wire to the top, ROB status write
    14 to 15  ROB SRAM read and output register
    16        ``rspP_valid`` sampled 1
@@ -420,7 +432,7 @@ stage. A reset of one domain alone has the effects listed below.
      - Ports during the reset and its hold-off
    * - ``core_rst_n``
      - ingress, skid buffers, dispatch registers and credits, ROBs, lane
-       FIFOs, windows, schedulers, sub-bank pipelines, completion queues,
+       FIFOs, windows, schedulers, sub-bank pipelines,
        clear sweeps, counters, requests in flight (no response)
      - ``SEG_BASE``, ``WINDOW``, the clear state machine, the bitmap
      - ``reqP_ready`` and ``rspP_valid`` held 0, ``axil_awready``,
@@ -492,7 +504,7 @@ has one root clock gate behind its clock pin.
 The slice's input registers (request lanes, ``ctl_``, reset stage), its output
 registers and the root gate's enable logic are not behind the root gate's
 enable. They form about 120 flip-flops. The enable is the OR of their valid
-bits, a busy lane FIFO, window entry, sub-bank or completion queue, a clear
+bits, a busy lane FIFO, window entry or sub-bank, a clear
 pending or running, and the reset stage. A request that reaches an idle slice
 is captured by its input register, and that register opens the gate for the
 next edge. In idle the root gate is closed, and the slice clocks only these
@@ -677,15 +689,15 @@ completions a cycle against one per port.
 ------------
 
 The nominal latency of 16 cycles leaves 4 cycles against the limit of 20 for
-completion queueing and release order. Because an entry closes a fixed time
+waiting completions and release order. Because an entry closes a fixed time
 after it opens, completions leave a slice at no more than the rate at which
-its requests arrived, and the queue serves the oldest ROB slot first.
+its requests arrived, and each port's select serves the oldest entry first.
 
 13.6 Clock gating
 -----------------
 
-The window alone holds at least 16 x 194 = 3,104 flip-flops in a slice (bank,
-address, mask and eight slots of 15 bits per entry). The roughly 120 flip-flops
+The window holds about 280 flip-flops per entry (bank, address, age, state and
+eight slots of port, ROB slot, bit, op and result), 2,800 at a depth of 10. The roughly 120 flip-flops
 on the ungated side are then under 4% of its flip-flops, well inside the 10% that the
 90% target allows. The measured share is recorded in the run table in runs/.
 

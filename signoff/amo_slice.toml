@@ -50,7 +50,7 @@ load_ff = 4
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched after placement"
+reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched after placement; functional runs hold test_mode at 0, and scan modes are tested by the project's own shift simulation"

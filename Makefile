@@ -1,0 +1,39 @@
+# ==============================================================================
+# Makefile : build, test and sign-off of Marshland-AMO
+# ==============================================================================
+SHELL    := /bin/bash
+AMO_ROOT := $(abspath .)
+BUILD    := $(AMO_ROOT)/build
+SIGNOFF_CORES ?= 8
+
+include flow/flow.mk
+-include flow/top.mk
+-include model/model.mk
+
+.PHONY: ci lock bench-top bench-slice early-top
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# The README's test command. Function checks at both levels, the slice through
+# global placement with its floorplan rules, and early sign-off on every level.
+ci: lock bench-top bench-slice slice-ci early-slice-gp early-top
+
+lock:
+	signoff lock
+
+bench-top:
+	signoff run signoff/amo_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_top_function
+
+bench-slice:
+	signoff run signoff/amo_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci_slice_function
+
+early-slice-gp: slice-gp
+	signoff run signoff/amo_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --out $(BUILD)/signoff/ci_slice_early
+
+early-top: top-synth
+	signoff run signoff/amo_top.toml -j $(SIGNOFF_CORES) --early $(TOP_SYNTH_NETLIST) \
+	  --out $(BUILD)/signoff/ci_top_early

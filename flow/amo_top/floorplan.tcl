@@ -1,0 +1,210 @@
+# ==============================================================================
+# floorplan.tcl : slices, ROB SRAMs and pins of the top
+# ==============================================================================
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set core_lx [um [$core xMin]]
+set core_ly [um [$core yMin]]
+set core_ux [um [$core xMax]]
+set core_uy [um [$core yMax]]
+
+set site   [[lindex [$block getRows] 0] getSite]
+set site_w [um [$site getWidth]]
+set row_h  [um [$site getHeight]]
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# Slice array
+# ------------------------------------------------------------------------------
+# Two by two against the north, east and south core edges. The north row is
+# R0 and the south row MX, so the interface pins of all four slices face the
+# horizontal channel.
+set slices [instances_of amo_slice]
+if {[llength $slices] != 4} {
+  utl::error FLW 1001 "floorplan: expected 4 amo_slice instances, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_w [um [$slice_master getWidth]]
+set slice_h [um [$slice_master getHeight]]
+
+# The origins come from the outline, which derives them from the abstract.
+lassign $::env(TOP_SLICE_COLUMNS) west_x east_x
+lassign $::env(TOP_SLICE_ROWS) south_y north_y
+set vertical_channel   [expr {$east_x - $west_x - $slice_w}]
+set horizontal_channel [expr {$north_y - $south_y - $slice_h}]
+foreach {name width} [list horizontal $horizontal_channel vertical $vertical_channel] {
+  if {$width < 2 * $::env(MACRO_ROWS_HALO_Y) || $width > 12.0 + 1e-6} {
+    utl::error FLW 1002 "floorplan: $name channel of [format %.3f $width] um is outside 4 to 12 um"
+  }
+}
+if {$east_x + $slice_w > $core_ux + 1e-6 || $north_y + $slice_h > $core_uy + 1e-6 || $south_y < $core_ly - 1e-6} {
+  utl::error FLW 1010 "floorplan: the slice array does not fit the core"
+}
+
+set strip_ux $west_x
+set channel_ly [expr {$south_y + $slice_h}]
+set channel_uy $north_y
+
+set slice_slots [dict create \
+  u_slice0 [list $west_x $north_y R0] \
+  u_slice1 [list $east_x $north_y R0] \
+  u_slice2 [list $west_x $south_y MX] \
+  u_slice3 [list $east_x $south_y MX]]
+
+foreach inst $slices {
+  set name [$inst getName]
+  if {![dict exists $slice_slots $name]} {
+    utl::error FLW 1003 "floorplan: no slot for slice instance $name"
+  }
+  lassign [dict get $slice_slots $name] x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+utl::info FLW 1004 "floorplan: slices [format %.3f $slice_w] x [format %.3f $slice_h] um,\
+  channels [format %.3f $horizontal_channel] um and [format %.3f $vertical_channel] um,\
+  west strip [format %.3f [expr {$strip_ux - $core_lx}]] um"
+
+# ------------------------------------------------------------------------------
+# Reorder-buffer SRAMs
+# ------------------------------------------------------------------------------
+# fakeregfile_128x64 has its signal pins on its west edge. Each stands R0
+# against the east side of the strip, pins facing the ingress and ROB logic,
+# at the middle of its port's half. The south half starts above the room kept
+# for amo_cfg.
+set cfg_height 30.0
+set halo       $::env(MACRO_ROWS_HALO_X)
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+foreach inst [instances_of fakeregfile_128x64] {
+  set name [$inst getName]
+  set sram_w [um [[$inst getMaster] getWidth]]
+  set sram_h [um [[$inst getMaster] getHeight]]
+  if {[string match *rob0* $name]} {
+    set port   0
+    set middle [expr {($channel_uy + $core_uy) / 2.0}]
+  } elseif {[string match *rob1* $name]} {
+    set port   1
+    set middle [expr {($core_ly + $cfg_height + $channel_ly) / 2.0}]
+  } else {
+    utl::error FLW 1005 "floorplan: $name belongs to neither reorder buffer"
+  }
+  set x [snap_down [expr {$strip_ux - 2 * $halo - $sram_w}] $core_lx $site_w]
+  set y [snap_down [expr {$middle - $sram_h / 2.0}] $core_ly $row_h]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  set sram_middle($port) [expr {$y + $sram_h / 2.0}]
+  utl::info FLW 1006 "floorplan: $name at ([format %.3f $x], [format %.3f $y]) R0"
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
+        lappend found [$bterm getName]
+      }
+    }
+    if {![llength $found]} {
+      utl::error FLW 1007 "floorplan: no port matches $pattern"
+    }
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+
+# Places the ports in order from start along one edge, one every pitch, on
+# the layer's tracks, and returns the coordinate after the last.
+proc place_row {names edge start step layer_name} {
+  set tech   [[ord::get_db] getTech]
+  set layer  [$tech findLayer $layer_name]
+  set grid   [[ord::get_db_block] findTrackGrid $layer]
+  set width  [um [$layer getWidth]]
+  if {$edge in {west east}} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set track_0     [um [lindex $tracks 0]]
+  set track_pitch [um [expr {[lindex $tracks 1] - [lindex $tracks 0]}]]
+  set position $start
+  foreach name $names {
+    set on_track [expr {$track_0 + round(($position - $track_0) / $track_pitch) * $track_pitch}]
+    switch $edge {
+      west  { set location [list 0 $on_track] }
+      south { set location [list $on_track 0] }
+    }
+    place_pin -pin_name $name -layer $layer_name -location $location \
+      -pin_size [list $width [expr {8 * $width}]] -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+  return $position
+}
+
+# West edge, M4: the clock and reset enter at the horizontal channel's
+# height. Each port's requests start beside the channel, where its ingress
+# meets the dispatch registers, and its responses are centred on its ROB
+# SRAM, which holds their tag and op. Port 0 lies north, port 1 south.
+set west_pitch 0.384
+set group_gap  4.0
+set channel_y  [expr {($channel_ly + $channel_uy) / 2.0}]
+
+place_row [ports_matching {core_clk core_rst_n}] west [expr {$channel_y - $west_pitch / 2.0}] $west_pitch M4
+
+foreach port {0 1} direction {1 -1} {
+  set requests  [ports_matching "req${port}_*"]
+  set responses [ports_matching "rsp${port}_*"]
+  place_row $requests west [expr {$channel_y + $direction * $group_gap}] [expr {$direction * $west_pitch}] M4
+  set span [expr {([llength $responses] - 1) * $west_pitch}]
+  place_row $responses west [expr {$sram_middle($port) - $direction * $span / 2.0}] \
+    [expr {$direction * $west_pitch}] M4
+}
+
+# South edge, M5: AXI4-Lite with its clock and reset under amo_cfg at the
+# south end of the strip, and the test ports at the mouth of the vertical
+# channel, which leads them to the slices' scan pins.
+set south_pitch 0.144
+set x [expr {$core_lx + 2.0}]
+foreach group {{axil_aw* axil_w*} {cfg_clk cfg_rst_n} {axil_b* axil_ar* axil_r*}} {
+  set x [expr {[place_row [ports_matching $group] south $x $south_pitch M5] + 1.0}]
+}
+if {$x > $strip_ux} {
+  utl::error FLW 1008 "floorplan: AXI4-Lite pins run to [format %.3f $x] um, past the strip"
+}
+
+set test_ports [ports_matching {test_mode scan_en scan_in* scan_out*}]
+set test_span  [expr {([llength $test_ports] - 1) * $south_pitch}]
+set x [expr {$west_x + $slice_w + ($vertical_channel - $test_span) / 2.0}]
+place_row $test_ports south $x $south_pitch M5
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  utl::error FLW 1009 "floorplan: ports outside every pin group: $unplaced"
+}

@@ -1,0 +1,115 @@
+# ==============================================================================
+# top.mk : physical flow targets of the top level
+# ==============================================================================
+AMO_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+TOP_WORK    ?= $(AMO_ROOT)/build/flow_top
+TOP_CPUS    ?= 8-11
+TOP_THREADS ?= 4
+TOP_CONFIG  := $(AMO_ROOT)/flow/amo_top/config.mk
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/amo_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/amo_top/base
+TOP_LOGS     = $(TOP_WORK)/logs/asap7/amo_top/base
+
+SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEW_ODB   ?= $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
+SLICE_VIEWS      ?= $(TOP_WORK)/slice_views
+
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED        = $(TOP_RESULTS)/3_place.odb
+
+# Same cell restrictions as the slice, for the same reasons.
+TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+TOP_ORFS = mkdir -p $(TOP_WORK) && cd $(TOP_WORK) && \
+  taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+    NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' SLICE_VIEWS=$(SLICE_VIEWS)
+
+TOP_RUN = $(TOP_ORFS) run
+
+# ------------------------------------------------------------------------------
+# Slice views
+# ------------------------------------------------------------------------------
+# The top reads the slice as a LEF abstract and one Liberty model per corner,
+# taken from the slice's placed or later database.
+SLICE_VIEW_FILES  = $(SLICE_VIEWS)/amo_slice.lef $(SLICE_VIEWS)/outline.mk \
+                    $(foreach corner,slow typical fast,$(SLICE_VIEWS)/amo_slice_$(corner).lib)
+TOP_STRIP_WIDTH   = 25.0
+
+$(SLICE_VIEWS)/amo_slice.lef: $(SLICE_VIEW_ODB) $(AMO_ROOT)/flow/amo_top/slice_views.tcl
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_lef \
+	  SLICE_VIEW=lef SLICE_ODB=$(SLICE_VIEW_ODB)
+
+$(SLICE_VIEWS)/amo_slice_%.lib: $(SLICE_VIEW_ODB) $(AMO_ROOT)/flow/amo_top/slice_views.tcl \
+                                $(AMO_ROOT)/flow/amo_top/slice_views.sdc
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_$* \
+	  SLICE_VIEW=$* SLICE_ODB=$(SLICE_VIEW_ODB)
+
+$(SLICE_VIEWS)/outline.mk: $(SLICE_VIEWS)/amo_slice.lef $(AMO_ROOT)/flow/amo_top/outline.tcl
+	tclsh $(AMO_ROOT)/flow/amo_top/outline.tcl $< $(TOP_STRIP_WIDTH) $@
+
+.PHONY: slice-abstract top-synth top-floorplan top-gp top-place top-ci top-early \
+        top-early-placed top-timing top-congestion top-bumps top-picture top-clean
+
+slice-abstract: $(SLICE_VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+# The top's own cells leave out the four slices and the two ROB SRAMs.
+top-synth:
+	$(TOP_ORFS) $(TOP_SYNTH_NETLIST)
+	@sed -n '/design hierarchy/,$$p' $(TOP_REPORTS)/synth_stat.txt | \
+	  awk '$$3 == "amo_top" {print "amo_top synthesized: " $$1 - 6 " own cells, " $$2 " um2 with macros"; exit}'
+
+top-floorplan: top-synth slice-abstract
+	$(TOP_ORFS) floorplan
+
+top-gp: top-floorplan
+	$(TOP_ORFS) 3_3_place_gp
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+top-ci: top-gp
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/lib/ci_checks.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb
+
+top-early: top-synth
+	cd $(AMO_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/amo_top.toml -j $(TOP_THREADS) \
+	  --early $(TOP_SYNTH_NETLIST) --out $(TOP_WORK)/early_synth
+
+top-early-placed: top-place
+	cd $(AMO_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/amo_top.toml -j $(TOP_THREADS) \
+	  --early $(TOP_PLACED) --out $(TOP_WORK)/early_placed
+
+# Sign-off's view of the placed top: each mode's committed SDC with its case
+# analysis, placement parasitics, ideal clocks.
+top-timing: top-place
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/timing_report.tcl RUN_LOG_NAME_STEM=timing_func \
+	  CHECK_ODB=$(TOP_PLACED) CHECK_MODE=func
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/timing_report.tcl RUN_LOG_NAME_STEM=timing_shift \
+	  CHECK_ODB=$(TOP_PLACED) CHECK_MODE=shift
+	@grep -h '^TIMING' $(TOP_LOGS)/timing_func.log $(TOP_LOGS)/timing_shift.log
+
+top-congestion: top-place
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion CHECK_ODB=$(TOP_PLACED)
+
+# Prints the [power] table of signoff/amo_top.toml from the built grid.
+top-bumps: top-floorplan
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb
+	@sed -n 's/^BUMPS //p' $(TOP_LOGS)/bumps.log
+
+top-picture:
+	CHECK_ODB=$(TOP_PLACED) PICTURE=$(TOP_WORK)/amo_top_placed.png \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) \
+	  openroad -gui -no_splash $(AMO_ROOT)/flow/lib/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(SLICE_VIEWS)
