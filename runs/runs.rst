@@ -1,0 +1,33 @@
+=====================
+Marshland-AMO run log
+=====================
+
+1. Runs
+=======
+
+Every flow run that decided something is listed below, newest last. Timing
+is the flow's own report on placement parasitics at SS (setup) and FF (hold),
+with scan flops, clock gates, 5% OCV and the 40 ps and 8 ps uncertainties in,
+and ideal clocks. Overflow is from a trial global route. Area is the die.
+Figures that rest on the typical-only SRAM models are estimates.
+
+.. table:: Run table
+
+   ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
+   Run   Level       Stage      WNS ps   TNS    Hold ps     Overflow  DRC    Area um             Commit and note
+   ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
+   S1    amo_slice   placed     +74.7    0      +9.9        0         --     125.9 x 125.9       6fec549, WINDOW_DEPTH 16, 39,181 cells
+   S2    amo_slice   placed     +108.5   0      +10.0       0         --     114.7 x 114.7       60a9424, WINDOW_DEPTH 10, 25,194 cells
+   T1    amo_top     placed     -7.6     -7.6   +8.2        0         --     291.1 x 265.7       60a9424 with the S1 slice views
+   T2    amo_top     placed     +16.0    0      +8.0        0         --     268.8 x 243.5       0f0d779 with the S2 slice views
+   ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
+
+No level has been routed yet, so no DRC count exists.
+
+2. Records
+==========
+
+The records are kept beside this table, one per decision:
+
+- Slice placement and the window depth (runs S1 and S2)
+- Top placement (runs T1 and T2)
