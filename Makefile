@@ -4,23 +4,20 @@
 SHELL    := /bin/bash
 AMO_ROOT := $(abspath .)
 BUILD    := $(AMO_ROOT)/build
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
 
-.PHONY: ci lock bench-top bench-slice early-top
+.PHONY: ci bench-top bench-slice early-top
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The README's test command. Function checks at both levels, the slice through
 # global placement with its floorplan rules, and early sign-off on every level.
-ci: lock bench-top bench-slice slice-ci early-slice-gp early-top
-
-lock:
-	signoff lock
+ci: bench-top bench-slice slice-ci early-slice-gp early-top
 
 bench-top:
 	signoff run signoff/amo_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
