@@ -10,14 +10,22 @@ include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
 
-.PHONY: ci bench-top bench-slice early-top
+.PHONY: ci ci-function ci-flow bench-top bench-slice early-top
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The README's test command. Function checks at both levels, the slice through
 # global placement with its floorplan rules, and early sign-off on every level.
-ci: bench-top bench-slice slice-ci early-slice-gp early-top
+# The function checks run beside the flow, which itself runs one stage at a
+# time because the ORFS makefile is not safe under a parallel make.
+ci: ci-function ci-flow
+
+ci-function:
+	$(MAKE) -j 2 bench-top bench-slice
+
+ci-flow:
+	$(MAKE) -j 1 slice-ci early-slice-gp early-top
 
 bench-top:
 	signoff run signoff/amo_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
