@@ -7,6 +7,7 @@ module amo_dispatch
   // ---- Clock and reset -----------------------------------------------------
   input  logic                                   clk,
   input  logic                                   reset_n,
+  input  logic                                   core_rst_n,
   input  logic                                   test_mode,
 
   // ---- Candidates from the two ingress ports -------------------------------
@@ -114,8 +115,10 @@ module amo_dispatch
       // ======================================================================
       // Checks
       // ======================================================================
+      // The reset stage holds any value before the first reset, so the checks
+      // also wait for the reset port.
       always_ff @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && core_rst_n) begin
           assert (!(send_target[lane][slice] && credit_q[slice] == '0));
           assert (credit_q[slice] <= CREDIT_FULL);
           assert (!(sreq_credit[lane][slice] && !send_target[lane][slice] && credit_q[slice] == CREDIT_FULL));

@@ -230,8 +230,10 @@ module amo_ingress
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The reset stage holds any value before the first reset, so the checks
+  // also wait for the reset port.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && core_rst_n) begin
       assert (!(push && !pop && skid_count_q == 2'd2));
       assert (skid_count_q != 2'd3);
     end

@@ -295,8 +295,10 @@ module amo_rob
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The reset stage holds any value before the first reset, so the checks
+  // also wait for the reset port.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && core_rst_n) begin
       assert (!(alloc_valid && count_q >= COUNT_WIDTH'(ROB_DEPTH)));
       assert (count_q <= COUNT_WIDTH'(ROB_DEPTH));
       assert (!(spill_push && !spill_pop && spill_valid_q[1]));

@@ -185,6 +185,7 @@ module amo_top
   amo_dispatch u_dispatch (
     .clk         (core_clk),
     .reset_n     (core_reset_n),
+    .core_rst_n  (core_rst_n),
     .test_mode   (test_mode),
     .cand_active (cand_active),
     .load_target (load_target),
