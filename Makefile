@@ -7,8 +7,9 @@ BUILD    := $(AMO_ROOT)/build
 SIGNOFF_CORES ?= 4
 
 include flow/flow.mk
--include flow/top.mk
--include model/model.mk
+include flow/top.mk
+include model/model.mk
+include scripts/checks.mk
 
 .PHONY: ci ci-function ci-flow bench-top bench-slice early-top
 
