@@ -25,9 +25,11 @@ SLICE_RUN = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory -C $(SLICE_WOR
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) \
   NUM_CORES=$(SLICE_THREADS) run
 
-.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-ci \
-        slice-check-floorplan slice-check-cases slice-early \
-        slice-timing slice-congestion slice-picture slice-clean
+.PHONY: slice-synth slice-floorplan slice-gp slice-place slice-scan slice-cts \
+        slice-grt slice-route slice-final slice-ci slice-check-floorplan \
+        slice-check-cases slice-early slice-timing slice-congestion \
+        slice-stage-timing slice-clock slice-rules slice-signoff \
+        slice-picture slice-routed-picture slice-clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -43,8 +45,35 @@ slice-floorplan: slice-synth
 slice-gp: slice-floorplan
 	$(SLICE_ORFS) 3_3_place_gp
 
+# Placement ends with the scan stage, whose database the flow then reads as
+# 3_place.odb.
 slice-place: slice-floorplan
-	$(SLICE_ORFS) place
+	$(SLICE_ORFS) $(SLICE_RESULTS)/3_5_place_dp.odb
+	$(MAKE) --no-print-directory -C $(FLOW_REPOSITORY) slice-scan
+
+SLICE_SCANNED = $(SLICE_RESULTS)/3_6_place_scan.odb
+
+slice-scan: $(SLICE_SCANNED)
+
+$(SLICE_SCANNED): $(SLICE_RESULTS)/3_5_place_dp.odb $(FLOW_REPOSITORY)/flow/lib/scan_stitch.tcl
+	$(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_place_scan \
+	  SCAN_INPUT_ODB=$< SCAN_OUTPUT_ODB=$@ \
+	  SCAN_REPORT=$(SLICE_REPORTS)/scan_chains.rpt SCAN_ORDER=$(SLICE_REPORTS)/scan_chains.tsv
+	cp $@ $(SLICE_RESULTS)/3_place.odb
+	cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/3_place.sdc
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+# Global routing alone, to judge a change before detailed routing.
+slice-grt: slice-cts
+	$(SLICE_ORFS) $(SLICE_RESULTS)/5_1_grt.odb
+
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -86,10 +115,52 @@ slice-congestion:
 	$(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/congestion.tcl \
 	  RUN_LOG_NAME_STEM=congestion CHECK_ODB=$(SLICE_RESULTS)/3_place.odb
 
+# ------------------------------------------------------------------------------
+# Reports on the clocked and routed stages
+# ------------------------------------------------------------------------------
+# SLICE_STAGE names the database. Placed and clocked stages are timed on
+# placement estimates, global routing on its own, the final stage on its SPEF.
+SLICE_STAGE      ?= 6_final
+SLICE_STAGE_ODB   = $(SLICE_RESULTS)/$(SLICE_STAGE).odb
+SLICE_PARASITICS  = $(if $(filter 3_% 4_%,$(SLICE_STAGE)),placement,$(if $(filter 5_%,$(SLICE_STAGE)),global_route,$(SLICE_RESULTS)/6_final.spef))
+SLICE_STAGE_LOGS  = $(SLICE_WORK)/logs/asap7/amo_slice/base
+
+slice-stage-timing:
+	for mode in func shift; do for corner in slow fast; do \
+	  $(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/stage_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(SLICE_STAGE)_$${mode}_$${corner} CHECK_ODB=$(SLICE_STAGE_ODB) \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PARASITICS=$(SLICE_PARASITICS) > /dev/null || exit 1; \
+	done; done
+	cat $(SLICE_STAGE_LOGS)/timing_$(SLICE_STAGE)_*.log | grep '^TIMING' | tee $(SLICE_REPORTS)/$(SLICE_STAGE)_timing.rpt
+
+slice-clock:
+	status=0; for corner in slow typical fast; do \
+	  $(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_$(SLICE_STAGE)_$$corner CHECK_ODB=$(SLICE_STAGE_ODB) CLOCK_CORNER=$$corner \
+	    CHECK_SPEF=$(filter %.spef,$(SLICE_PARASITICS)) > /dev/null || status=1; \
+	done; \
+	cat $(SLICE_STAGE_LOGS)/clock_$(SLICE_STAGE)_*.log | grep '^CLOCK' | tee $(SLICE_REPORTS)/$(SLICE_STAGE)_clock.rpt; \
+	exit $$status
+
+slice-rules:
+	$(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/rule_report.tcl \
+	  RUN_LOG_NAME_STEM=rules_$(SLICE_STAGE) CHECK_ODB=$(SLICE_STAGE_ODB) > /dev/null; \
+	  status=$$?; grep '^RULE' $(SLICE_STAGE_LOGS)/rules_$(SLICE_STAGE).log | tee $(SLICE_REPORTS)/$(SLICE_STAGE)_rules.rpt; \
+	  exit $$status
+
+slice-signoff:
+	cd $(FLOW_REPOSITORY) && taskset -c $(SLICE_CPUS) signoff run signoff/amo_slice.toml -j $(SLICE_THREADS) \
+	  --out $(SLICE_WORK)/signoff_full
+
 slice-picture:
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE=$(SLICE_WORK)/amo_slice_placed.png \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(SLICE_CPUS) \
 	  openroad -gui -no_splash $(FLOW_REPOSITORY)/flow/lib/picture.tcl > $(SLICE_WORK)/picture.log 2>&1
+
+slice-routed-picture:
+	CHECK_ODB=$(SLICE_RESULTS)/6_final.odb PICTURE=$(SLICE_WORK)/amo_slice_routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(SLICE_CPUS) \
+	  openroad -gui -no_splash $(FLOW_REPOSITORY)/flow/lib/picture.tcl > $(SLICE_WORK)/routed_picture.log 2>&1
 
 slice-clean:
 	rm -rf $(SLICE_WORK)/results $(SLICE_WORK)/logs $(SLICE_WORK)/reports $(SLICE_WORK)/objects

@@ -54,3 +54,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched after placement; functional runs hold test_mode at 0, and scan modes are tested by the project's own shift simulation"
+
+# ------------------------------------------------------------------------------
+# Routing and power
+# ------------------------------------------------------------------------------
+[routing]
+top_supply_layer = "M6"
+
+# The slice is tested where it stands, as dut.u_slice0 of the top's bench.
+# Power is taken over the sustained workload's measured window, and the
+# supply pins on the M6 straps feed the grid.
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

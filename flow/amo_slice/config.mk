@@ -58,7 +58,7 @@ export PDN_TCL            = $(SLICE_FLOW)/pdn.tcl
 export POST_PDN_TCL       = $(FLOW_LIB)/reserve_tracks.tcl
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M6
 
 # ------------------------------------------------------------------------------
@@ -75,10 +75,41 @@ export POST_RESIZE_TCL       = $(FLOW_LIB)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_LIB)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
 
-# Padding is held only in the session, so every later legalization sets it.
-export PRE_CTS_TCL          = $(FLOW_LIB)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/padding.tcl
+# Padding is held only in the session, so every later legalization sets it
+# (clock_pre.tcl and route.tcl source padding.tcl).
+export PRE_CTS_TCL = $(SLICE_FLOW)/clock_pre.tcl
 
 # Margins of the placement repair, in ps.
 export PLACE_SETUP_MARGIN = 0
 export PLACE_HOLD_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+export SCAN_CHAIN_COUNT := $(shell sed -n 's/.*SLICE_CHAINS *= *\([0-9][0-9]*\);.*/\1/p' $(AMO_ROOT)/rtl/amo_pkg.sv)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree gets no rule of its own. The trunk rule is assigned before global
+# routing, once repair has finished with the clock nets.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+
+export LAYER_PARASITICS_FILE  = $(FLOW_LIB)/wire_rc.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_FLOW)/clock.tcl
+export SLICE_FUNC_SDC         = $(AMO_ROOT)/constraints/amo_slice_func.sdc
+
+# Margins of every later repair, in ps.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 12
+
+# test_mode reaches the clock gates ahead of the reference pin of the port
+# budgets, where the stock metrics report never ends.
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl

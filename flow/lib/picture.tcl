@@ -24,6 +24,12 @@ gui::set_display_controls "Shape Types/Pins" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Wires of a routed block, with PICTURE_WIRES set.
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+}
+
 # ------------------------------------------------------------------------------
 # Units
 # ------------------------------------------------------------------------------

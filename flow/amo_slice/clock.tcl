@@ -1,0 +1,67 @@
+# ==============================================================================
+# clock.tcl : slice clock tree finish and repair
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins back on their gated nets
+# ------------------------------------------------------------------------------
+# The SRAM clock pin loads its gate with about 25 fF, which an ICGx1 drives
+# with a slew near 400 ps. Each pin gets a buffer halfway from its gate.
+set block  [ord::get_db_block]
+set buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry clock_pin net
+  set gate [[$net getFirstOutput] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set inst [odb::dbInst_create $block $buffer sram_clock_buffer_$index]
+  $inst setLocation [expr {($gate_x + $pin_x) / 2}] [expr {($gate_y + $pin_y) / 2}]
+  $inst setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block sram_clock_$index]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $buffered
+  $clock_pin connect $buffered
+  incr index
+}
+global_connect
+detailed_placement
+utl::info FLW 987 "clock: [llength $::sram_clock_pins] SRAM clock pins reconnected through [$buffer getName]"
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+# The port budgets count from the registers' mean clock arrival, which exists
+# only now. SDC_FILE is no longer set in this stage, so the path comes under
+# a name of its own.
+source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair and legalize
+# ------------------------------------------------------------------------------
+source [file join $::env(FLOW_LIB) hold_cells.tcl]
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+}
+report_design_area

@@ -1,0 +1,32 @@
+# ==============================================================================
+# route.tcl : slice settings before global routing
+# ==============================================================================
+
+source [file join $::env(FLOW_LIB) padding.tcl]
+source [file join $::env(FLOW_LIB) hold_cells.tcl]
+source [file join $::env(FLOW_LIB) clock_trunk.tcl]
+
+# ------------------------------------------------------------------------------
+# Clock trunk rule
+# ------------------------------------------------------------------------------
+# Double spacing on M5 and M6 and default width, the lower layers as the
+# technology has them. The tree was built without a rule of its own.
+set trunk_rule CLOCK_TRUNK
+if {[[ord::get_db_block] findNonDefaultRule $trunk_rule] eq "NULL"} {
+  create_ndr -name $trunk_rule \
+    -width   {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032} \
+    -spacing {M1 0.018 M2 0.018 M3 0.018 M4 0.024 M5 0.048 M6 0.064}
+}
+
+lassign [clock_trunk_split core_clk] trunk_nets leaf_nets
+foreach net $trunk_nets {
+  assign_ndr -ndr $trunk_rule -net [$net getName]
+}
+utl::info FLW 991 "route: $trunk_rule on [llength $trunk_nets] trunk nets, [llength $leaf_nets] leaf nets free"
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+# The router keeps nets that clock no register pin, the trunk among them, to
+# the clock layers.
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -1,0 +1,95 @@
+# ==============================================================================
+# clock_trunk.tcl : trunk and leaf nets of a gated clock tree
+# ==============================================================================
+# The trunk is every clock net from the clock port down to the clock inputs of
+# the last gating level. A net is trunk when a clock gate input lies behind it
+# through buffers alone, and leaf otherwise.
+
+proc clock_trunk_repeater {inst} {
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc clock_trunk_gate {inst} {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+# Nets that a net drives through one cell of the tree.
+proc clock_trunk_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output ""
+    if {[clock_trunk_repeater $inst]} {
+      set output [$inst findITerm Y]
+    } elseif {[clock_trunk_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      lappend children [list [$output getNet] [clock_trunk_gate $inst]]
+    }
+  }
+  return $children
+}
+
+# 1 when a gate clock input lies behind the net through buffers alone.
+proc clock_trunk_feeds_gate {net} {
+  global clock_trunk_memo
+  if {[info exists clock_trunk_memo($net)]} {
+    return $clock_trunk_memo($net)
+  }
+  set clock_trunk_memo($net) 0
+  set feeds 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[clock_trunk_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set feeds 1
+      break
+    }
+  }
+  if {!$feeds} {
+    foreach child [clock_trunk_children $net] {
+      lassign $child child_net through_gate
+      if {!$through_gate && [clock_trunk_feeds_gate $child_net]} {
+        set feeds 1
+        break
+      }
+    }
+  }
+  set clock_trunk_memo($net) $feeds
+  return $feeds
+}
+
+# {trunk leaf}: the nets of the tree below the port, each as a list of dbNet.
+proc clock_trunk_split {port_name} {
+  global clock_trunk_memo
+  array unset clock_trunk_memo
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 981 "clock trunk: no net on port $port_name"
+  }
+  set trunk {}
+  set leaf  {}
+  set queue [list [$port getNet]]
+  set seen  {}
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[clock_trunk_feeds_gate $net]} {
+      lappend trunk $net
+    } else {
+      lappend leaf $net
+    }
+    foreach child [clock_trunk_children $net] {
+      lappend queue [lindex $child 0]
+    }
+  }
+  return [list $trunk $leaf]
+}

@@ -1,0 +1,55 @@
+# ==============================================================================
+# stage_timing.tcl : slack of a clocked stage at one corner and mode
+# ==============================================================================
+# Run by 'make run' of ORFS with CHECK_ODB, CHECK_CORNER (slow or fast),
+# CHECK_MODE (func or shift) and CHECK_PARASITICS (placement, global_route or
+# a SPEF file). One corner is loaded in the session, with propagated clocks and
+# the committed SDC of the mode, as sign-off reads them.
+
+set corner $::env(CHECK_CORNER)
+set mode   $::env(CHECK_MODE)
+set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+
+source $::env(PLATFORM_TCL)
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(CHECK_ODB)
+source [file join $::env(FLOW_LIB) wire_rc.tcl]
+
+set parasitics $::env(CHECK_PARASITICS)
+switch -- $parasitics {
+  placement    { estimate_parasitics -placement }
+  global_route { estimate_parasitics -global_routing }
+  default      { read_spef $parasitics }
+}
+
+# Gates whose enable is tied, and in shift every gate, held open by
+# test_mode, pass no edge in OpenSTA. Their enables are marked don't-care
+# before the SDC is read, so that the port budgets see every register.
+source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
+if {$mode eq "shift"} {
+  set test_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+  set_logic_dc $test_enables
+}
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc [file normalize [file join $::env(FLOW_LIB) .. .. constraints amo_slice_$mode.sdc]]
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+set setup [sta::worst_slack_cmd max]
+set hold  [sta::worst_slack_cmd min]
+set tns   [sta::total_negative_slack_cmd max]
+set hold_tns [sta::total_negative_slack_cmd min]
+set label "$mode $corner ([file tail $parasitics])"
+puts [format "TIMING %-32s setup_wns_ps %8.1f  setup_tns_ps %9.1f  hold_wns_ps %8.1f  hold_tns_ps %9.1f" \
+  $label [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}] [expr {$hold_tns * 1e12}]]
+
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
