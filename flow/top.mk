@@ -49,8 +49,9 @@ $(SLICE_VIEWS)/amo_slice_%.lib: $(SLICE_VIEW_ODB) $(AMO_ROOT)/flow/amo_top/slice
 $(SLICE_VIEWS)/outline.mk: $(SLICE_VIEWS)/amo_slice.lef $(AMO_ROOT)/flow/amo_top/outline.tcl
 	tclsh $(AMO_ROOT)/flow/amo_top/outline.tcl $< $(TOP_STRIP_WIDTH) $@
 
-.PHONY: slice-abstract top-synth top-floorplan top-gp top-place top-ci top-early \
-        top-early-placed top-timing top-congestion top-bumps top-picture top-clean
+.PHONY: slice-abstract top-synth top-floorplan top-gp top-place top-cts top-grt top-route \
+        top-final top-ci top-early top-early-placed top-timing top-congestion top-bumps \
+        top-stage-timing top-rules top-picture top-routed-picture top-signoff top-clean
 
 slice-abstract: $(SLICE_VIEW_FILES)
 
@@ -71,6 +72,19 @@ top-gp: top-floorplan
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# Global routing alone, to judge a change before detailed routing.
+top-grt: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Checks and reports
@@ -110,6 +124,39 @@ top-picture:
 	CHECK_ODB=$(TOP_PLACED) PICTURE=$(TOP_WORK)/amo_top_placed.png \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) \
 	  openroad -gui -no_splash $(AMO_ROOT)/flow/lib/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Reports on the clocked and routed stages
+# ------------------------------------------------------------------------------
+# TOP_STAGE names the database. Clocked stages are timed on placement
+# estimates, global routing on its own, the final stage on its SPEF.
+TOP_STAGE      ?= 6_final
+TOP_STAGE_ODB   = $(TOP_RESULTS)/$(TOP_STAGE).odb
+TOP_PARASITICS  = $(if $(filter 3_% 4_%,$(TOP_STAGE)),placement,$(if $(filter 5_%,$(TOP_STAGE)),global_route,$(TOP_RESULTS)/6_final.spef))
+
+top-stage-timing:
+	for mode in func shift; do for corner in slow fast; do \
+	  $(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/stage_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(TOP_STAGE)_$${mode}_$${corner} CHECK_ODB=$(TOP_STAGE_ODB) \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PARASITICS=$(TOP_PARASITICS) > /dev/null || exit 1; \
+	done; done
+	cat $(TOP_LOGS)/timing_$(TOP_STAGE)_*.log | grep '^TIMING' | tee $(TOP_REPORTS)/$(TOP_STAGE)_timing.rpt
+
+top-rules:
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/lib/rule_report.tcl \
+	  RUN_LOG_NAME_STEM=rules_$(TOP_STAGE) CHECK_ODB=$(TOP_STAGE_ODB) > /dev/null; \
+	  status=$$?; grep '^RULE' $(TOP_LOGS)/rules_$(TOP_STAGE).log | tee $(TOP_REPORTS)/$(TOP_STAGE)_rules.rpt; \
+	  exit $$status
+
+top-routed-picture:
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb PICTURE=$(TOP_WORK)/amo_top_routed.png PICTURE_WIRES=1 \
+	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) \
+	  openroad -gui -no_splash $(AMO_ROOT)/flow/lib/picture.tcl > $(TOP_WORK)/routed_picture.log 2>&1
+
+# The check 'levels' reads the slice's own whole run on the same GDS and RTL.
+top-signoff:
+	cd $(AMO_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/amo_top.toml -j $(TOP_THREADS) \
+	  --out $(TOP_WORK)/signoff_full
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(SLICE_VIEWS)

@@ -38,6 +38,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# The slice enters the GDS merge by its own routed layout.
+export SLICE_GDS      ?= $(AMO_ROOT)/build/flow_slice/results/asap7/amo_slice/base/6_final.gds
+export ADDITIONAL_GDS  = $(SLICE_GDS)
+
 # ------------------------------------------------------------------------------
 # Corners and threshold voltages
 # ------------------------------------------------------------------------------
@@ -74,8 +78,10 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL           = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL      = $(TOP_FLOW)/slice_bands.tcl
 
+# The clock layers hold the trunk and the slice clock nets. Leaf nets, which
+# drive register clock pins, take the signal layers.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER     = M7
 
 # ------------------------------------------------------------------------------
@@ -97,12 +103,40 @@ export POST_RESIZE_TCL       = $(FLOW_LIB)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_LIB)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
-# Padding is held only in the session, so every later legalization sets it.
-export PRE_CTS_TCL          = $(FLOW_LIB)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/padding.tcl
+# Padding is held only in the session, so every later legalization sets it
+# (clock_pre.tcl and route.tcl source padding.tcl).
 
 # Margins of the repair after placement, in ps. The flow's own names for
 # them are cleared before the placement stages.
 export TOP_TNS_PERCENT  = 100
 export TOP_SETUP_MARGIN = 0
 export TOP_HOLD_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The tree gets no rule of its own. The trunk rule is assigned before global
+# routing, once repair has finished with the clock nets. The slices are macro
+# sinks, balanced by the clock tree path delays of their views.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+
+export LAYER_PARASITICS_FILE  = $(FLOW_LIB)/wire_rc.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
+export TOP_FUNC_SDC           = $(AMO_ROOT)/constraints/amo_top_func.sdc
+
+# Margins of every later repair, in ps.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# test_mode reaches the clock gates ahead of the reference pin of the port
+# budgets, where the stock metrics report never ends.
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Routing and final report
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
