@@ -159,22 +159,22 @@ bench configuration adds a seed to most runs (``+seed=N``, default 1), and
                                                    ``workload_start_ns``,
                                                    ``workload_end_ns``
    ``+test=idle``          4,400   5 us            ``idle_start_ns``, ``idle_end_ns``
-   ``+test=collisions``    1,800   2 us
+   ``+test=collisions``    2,300   3 us
    ``+test=axil``          1,600   2 us
    ``+test=clear``         5,300   7 us
    ``+test=range``         2,400   3 us
-   ``+test=core_reset``    5,400   7 us
-   ``+test=cfg_reset``     1,800   2 us
+   ``+test=core_reset``    7,400   9 us
+   ``+test=cfg_reset``     5,100   6 us
    ``+test=reset_min``     16,300  20 us
    ``+test=first_access``  4,200   5 us
-   ``+test=hot``           3,400   4 us            ``hot_rate_port0``,
+   ``+test=hot``           6,200   8 us            ``hot_rate_port0``,
                                                    ``hot_rate_port1``
-   ``+test=latency``       4,700   6 us            ``max_latency_cycles``,
+   ``+test=latency``       9,400   12 us           ``max_latency_cycles``,
                                                    ``isolated_latency_cycles``
    ======================  ======  ==============  ===================================
 
-Every run also prints ``FIGURE cycles``. The twelve runs take about 57,000
-``core_clk`` cycles and 7 seconds of simulation together.
+Every run also prints ``FIGURE cycles``. The twelve runs take about 70,000
+``core_clk`` cycles and 4 seconds of simulation together.
 
 4.1 workload
 ------------
@@ -183,8 +183,8 @@ Every run also prints ``FIGURE cycles``. The twelve runs take about 57,000
 every cycle to random vertices inside the segment, one in eight of them a
 set, and both response ports are always ready. After 1,000 cycles the
 accepted requests of both ports are counted over 4,000 cycles and printed as
-``FIGURE requests_per_cycle``, which must reach 2 (the goal is at least
-1.99). The window is also printed in nanoseconds for power analysis. After
+``FIGURE requests_per_cycle``. The run fails below 1.99, the goal for the
+sustained rate of 2. The window is also printed in nanoseconds for power analysis. After
 the traffic drains, every counter is read. Covers guide 4, 5.1, 5.2 and 5.4.
 
 4.2 idle
@@ -211,6 +211,10 @@ The run sends directed cases that meet on one word or one bit:
 - 12 back-to-back requests to fresh bits of one word in each of the 16
   sub-banks, a quarter of them sets, in three rounds, so that every slot of
   a full merge group carries a request whose outcome is known
+- seven full merge groups on each of the 16 sub-banks, each made of four
+  bits taken twice by test-and-set, both ports sending to the word for four
+  cycles. The seven pairings of the eight requests pair each position with
+  every other once, and each bit must have exactly one winner.
 - 40 distinct words of one slice to fill its window, then both ports on one
   bit of its first word
 - 1,400 requests to four words while ``WINDOW`` is written to lengths 1, 3,
@@ -281,6 +285,11 @@ The run covers a core reset in these situations:
 - with a write and a read presented during the reset and in the first cycle
   after it: neither may be accepted during the reset, and both must be
   accepted within the hold-off
+- six times with a request from each port to slice 1 accepted on the edge
+  that accepts a ``CONTROL.CLEAR`` write. The request reaches the slice
+  after it has stopped its intake, and the reset 20 cycles later drops it.
+  Two requests per port to slice 1 follow each round and must complete, so
+  a credit that a reset fails to restore stops the port within six rounds.
 
 Covers guide 6, 7.1 and 7.3, and review finding R2.
 
@@ -294,8 +303,13 @@ delivered during it, and requests accepted after it fall out of range under
 the default base of 0. ``SEG_BASE`` and ``WINDOW`` read their defaults and
 the counters continue. A second reset is followed in its first cycle by a
 request on each port, a write and a read, all accepted within the hold-off.
-Last, a configuration reset 100 cycles into a clear cancels it, traffic
-flows again, and a new clear must free the bits taken before. Covers guide
+Next, a configuration reset 100 cycles into a clear cancels it, traffic
+flows again, and a new clear must free the bits taken before. Last, a
+configuration reset cancels a clear near the end of its sweep, with its
+first sampling ``cfg_clk`` edge 250, 252, 254, 256 or 258 cycles after the
+write's acceptance. Bits in the last two words of every sub-bank and in one
+other word are taken before each trial, and all of them must win again
+after the next clear. Covers guide
 4, 6, 7.1 and 7.3, and review finding R5.
 
 4.9 reset_min
@@ -327,18 +341,31 @@ guide 4. Covers review finding R1.
 4.11 hot
 --------
 
-In eight cases one port sends 24 distinct words to one slice to fill its
-window and then a test-and-set to one bit, in the same slice or the next,
-while the other port sends two test-and-sets to that bit a few cycles
-later. Exactly one wins, from either port. Next, each port repeats 60 times
-three requests to distinct words of one sub-bank followed by five requests
-to one word of another sub-bank of the same slice. The backlog keeps the
-window full, and the bursts merge into whichever entries free up, so every
-entry fills its slots from both lanes. Both ports then send to 64 words
-of one slice and sub-bank for 1,800 cycles. Their accept rates over the last
-1,500 cycles are printed, and neither may be 0 or below a third of the
-other. ``MERGE_COUNT`` and ``STALL_COUNT`` must then be non-zero. Covers
-guide 5.2 rule 3 and 5.3, and review finding R3.
+The run opens with case S1 of the second design review on each of the 16
+sub-banks, at a window length of 4. The ports first send 14 distinct words
+of the sub-bank in 7 cycles, which fills the window. Both ports then send
+each of twelve further words for four cycles, which gives twelve full merge
+groups whose completions pile up behind the sub-bank. Even words carry
+eight fresh bits with both ops and odd words four bits taken twice by
+test-and-set. Every response must arrive, in order and with its outcome,
+and neither port may stop. Next, for each slice and for 0 to 9 entries
+held open by port 1 with words of one sub-bank, both ports fill a merge
+group on another sub-bank, which lands in the next free entry. Every entry
+of every slice so carries a full group of fresh bits.
+
+In eight cases one port then sends 24 distinct words to one slice to fill
+its window and then a test-and-set to one bit, in the same slice or the
+next, while the other port sends two test-and-sets to that bit a few
+cycles later. Exactly one wins, from either port. Next, each port repeats
+60 times three requests to distinct words of one sub-bank followed by five
+requests to one word of another sub-bank of the same slice. The backlog
+keeps the window full, and the bursts merge into whichever entries free
+up, so every entry fills its slots from both lanes. Both ports then send to
+64 words of one slice and sub-bank for 1,800 cycles. Their accept rates
+over the last 1,500 cycles are printed, and neither may be 0 or below a
+third of the other. ``MERGE_COUNT`` and ``STALL_COUNT`` must then be
+non-zero. Covers guide 5.2 rule 3 and 5.3, review finding R3 and review
+case S1.
 
 4.12 latency
 ------------
@@ -354,17 +381,22 @@ several completions per port at once. The first two phases are repeated at
 a window length of 1. A request whose sub-bank did see another word within 4
 cycles, for example after a stall, is excluded from the bound.
 
-Then an isolated request to each slice at each window length must take
-exactly one cycle less per step of length below 4. Last, with both response
-ports held at 0, each port must accept between 128 and 132 requests and then
-stop. Port 0 must resume when its responses are taken while port 1 stays
-stopped. Covers guide 5.3 and 5.4, and review finding R4.
+Then an isolated request from each port to each slice at each window
+length must take exactly the nominal latency, 16 cycles less one per step
+of length below 4. At each length, port 1 also holds 0 to 9 entries of a
+slice open with words of one sub-bank, and a request of port 0 to another
+sub-bank, which takes the next free entry, must see the same nominal
+latency. Last, with both response ports held at 0, each port must accept
+between 128 and 132 requests and then stop. Port 0 must resume when its
+responses are taken while port 1 stays stopped. Covers guide 5.3 and 5.4,
+and review finding R4.
 
 5. Coverage of the design review
 ================================
 
-The findings of the design review that the bench covers are listed below.
-Findings R7 to R9 concern the layout and are covered by the flow's scripts.
+The findings and cases of the design review that the bench covers are
+listed below. Findings R7 to R9 concern the layout and are covered by the
+flow's scripts.
 
 .. table:: Review findings
 
@@ -381,6 +413,13 @@ Findings R7 to R9 concern the layout and are covered by the flow's scripts.
    R5       configuration reset under traffic,        cfg_reset, collisions
             ``WINDOW`` write with open entries
    R6       undefined bitmap at power-on              every run starts with a clear
+   S1       completions piled up after bank           hot
+            conflicts
+   S2       B or R response held through a core       core_reset
+            reset
+   S3       accepted request checked against a new    cfg_reset, range
+            segment base
+   S4       configuration reset during a clear        cfg_reset
    =======  ========================================  ==============================
 
 6. Limits
@@ -389,6 +428,9 @@ Findings R7 to R9 concern the layout and are covered by the flow's scripts.
 Some rules of the guide cannot be seen at the pins, or name no exact figure.
 The bench reads them as follows.
 
+- The guide gives the nominal latency without its conditions. The bench
+  requires it exactly for a request whose port has no other request in
+  flight and whose sub-bank sees no other word.
 - The guide says that requests accepted near a clear's acceptance may fall
   on either side but gives no bound. The bench allows 8 ``core_clk`` cycles
   after the acceptance, the length of the hold-off.

@@ -37,6 +37,8 @@ package amo_model_pkg;
   localparam int HISTORY       = 4096;
   localparam int LATENCY_LIMIT = 20;
   localparam int MAX_ERRORS    = 30;
+  // Latency of a request alone at the default window length of 4
+  localparam int NOMINAL_LATENCY = 16;
 
   // ---- Address hashing -----------------------------------------------------
   function automatic int unsigned bank_of(int unsigned word);

@@ -676,6 +676,15 @@ module amo_tb;
     stimulus[p].push_back(item);
   endfunction
 
+  // Bits set by a checked phase are asked again by test_taken, and none of
+  // those requests may win, so a bit written to the wrong place shows.
+  logic [31:0] taken[$];
+
+  function automatic void push_taken(int p, logic [31:0] vertex, bit op, int gap = 0);
+    push(p, vertex, op, gap);
+    taken.push_back(vertex);
+  endfunction
+
   function automatic logic [31:0] vertex_of(int unsigned word, int unsigned position);
     return base + ((word << 6) | (position & 63));
   endfunction
@@ -748,6 +757,12 @@ module amo_tb;
 
   task automatic claim_again(const ref int unsigned bits[$]);
     foreach (bits[i]) push(i % 2, base + bits[i], OP_TEST_SET);
+    settle();
+  endtask
+
+  task automatic test_taken();
+    foreach (taken[i]) push(1 - i % 2, taken[i], OP_TEST_SET);
+    taken.delete();
     settle();
   endtask
 
@@ -979,6 +994,7 @@ module amo_tb;
     $display("FIGURE requests_per_cycle %0.4f", rate);
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
+    if (rate < 1.99) fail($sformatf("sustained rate %0.4f requests per cycle, below 2", rate));
 
     settle();
     check_counters();
@@ -1010,6 +1026,9 @@ module amo_tb;
     int unsigned offset;
     int unsigned word;
     int unsigned words[$];
+    int unsigned partner[8];
+    int unsigned position[8];
+    int unsigned fresh;
     logic [31:0] merge_count;
     logic [31:0] word_count;
     logic [31:0] value;
@@ -1074,6 +1093,32 @@ module amo_tb;
             push(i % 2, vertex_of(word, (round * 12 + i) % 64), random_op(25));
           end
         end
+      end
+    end
+    settle();
+
+    // Repeated bits in every slot pair of a full merge group. The seven
+    // pairings of eight slots pair each slot with every other once, and
+    // both ports send to the word for four cycles, port 0 first.
+    for (int pairing = 0; pairing < 7; pairing++) begin
+      for (int bank_index = 0; bank_index < 16; bank_index++) begin
+        partner[pairing] = 7;
+        partner[7]       = pairing;
+        for (int k = 1; k < 4; k++) begin
+          partner[(pairing + k) % 7]     = (pairing + 7 - k) % 7;
+          partner[(pairing + 7 - k) % 7] = (pairing + k) % 7;
+        end
+        word  = word_at(bank_index / 4, bank_index % 4, 64 + pairing);
+        fresh = $urandom_range(63, 0);
+        for (int slot = 0; slot < 8; slot++) begin
+          if (partner[slot] > slot) begin
+            position[slot] = fresh;
+            fresh          = (fresh + 1 + $urandom_range(6, 0)) % 64;
+          end else begin
+            position[slot] = position[partner[slot]];
+          end
+        end
+        for (int slot = 0; slot < 8; slot++) push(slot % 2, vertex_of(word, position[slot]), OP_TEST_SET);
       end
     end
     settle();
@@ -1385,6 +1430,28 @@ module amo_tb;
     claim_again(bits);
   endtask
 
+  // A request accepted with a clear write reaches the slice after it has
+  // stopped its intake, so it waits in a lane buffer until the clear ends.
+  // A core reset drops it, and the credit that it holds must come back. Six
+  // rounds on one slice would spend every credit of a lane, so traffic to
+  // the slice follows each round.
+  task automatic reset_behind_clear(int slice);
+    for (int round = 0; round < 6; round++) begin
+      align_cfg();
+      axi_write_start(REG_CONTROL, 32'h1);
+      present(0, vertex_of(random_word_of_slice(slice), $urandom_range(63, 0)), OP_TEST_SET);
+      present(1, vertex_of(random_word_of_slice(slice), $urandom_range(63, 0)), OP_TEST_SET);
+      wait_cycles(20);
+      core_reset_pulse(8);
+      axi_wait_write();
+      poll_clear();
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < 2; i++) push(p, vertex_of(random_word_of_slice(slice), $urandom_range(63, 0)), OP_TEST_SET);
+      end
+      settle();
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     longint      prior[2];
@@ -1450,6 +1517,7 @@ module amo_tb;
     clear_with_reset(duration / 2, 0);
     clear_with_reset(duration * 3 / 4, 0);
     clear_with_reset(duration > 40 ? duration - 30 : 10, 0);
+    reset_behind_clear(1);
 
     // a response already valid stays valid through the reset
     axi_write_start(REG_SEG_BASE, 32'h0A10_0000, 4'hF, 0, 0, 24);
@@ -1493,6 +1561,37 @@ module amo_tb;
   // ==========================================================================
   // Run: cfg_reset
   // ==========================================================================
+  // A clear cancelled in its last cycles leaves the last words of each
+  // sub-bank set, so bits there and elsewhere are taken before it, and the
+  // next clear must free every one of them.
+  task automatic cancel_late_clear(int offset);
+    int unsigned bits[$];
+    longint      start_edge;
+
+    bits.delete();
+    for (int s = 0; s < 4; s++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bits.push_back((word_at(s, bank, 255) << 6) | $urandom_range(63, 0));
+        bits.push_back((word_at(s, bank, 254) << 6) | $urandom_range(63, 0));
+        bits.push_back((word_at(s, bank, $urandom_range(253, 0)) << 6) | $urandom_range(63, 0));
+      end
+    end
+    foreach (bits[i]) push(i % 2, base + bits[i], OP_TEST_SET);
+    settle();
+
+    align_cfg();
+    axi_write_start(REG_CONTROL, 32'h1);
+    while (!wr_accepted && !wr_done) tick();
+    start_edge = wr_accept_edge;
+    while (cycle + 1 < start_edge + offset || cfg_clk !== 1'b0) tick();
+    cfg_reset_pulse(4);
+    base = 32'h0;
+    wait_cycles(20);
+
+    bitmap_clear();
+    claim_again(bits);
+  endtask
+
   task automatic run_cfg_reset();
     int unsigned bits[$];
     logic [31:0] value;
@@ -1561,6 +1660,10 @@ module amo_tb;
     settle();
     bitmap_clear();
     claim_again(bits);
+
+    // cancelled near the end of the sweep, at five cfg_clk edges in turn
+    for (int offset = 250; offset <= 258; offset += 2) cancel_late_clear(offset);
+
     for (int p = 0; p < 2; p++) push_random(p, 200, SPAN, 15);
     settle();
     check_counters();
@@ -1721,6 +1824,66 @@ module amo_tb;
   // ==========================================================================
   // Run: hot
   // ==========================================================================
+  // Fourteen distinct words of one sub-bank fill the window, then both ports
+  // send each of twelve words for four cycles. Completions of the full
+  // entries pile up behind the sub-bank, and every request must still get
+  // its response in order. Even words carry eight fresh bits with both ops,
+  // odd words four bits taken twice by test-and-set.
+  task automatic piled_completions(int slice, int bank);
+    int unsigned address[$];
+    int unsigned candidate;
+    int unsigned word;
+    int unsigned position;
+
+    while (address.size() < 26) begin
+      candidate = $urandom_range(255, 0);
+      if (!(candidate inside {address})) address.push_back(candidate);
+    end
+
+    for (int i = 0; i < 14; i++) begin
+      push_taken(i % 2, vertex_of(word_at(slice, bank, address[i]), $urandom_range(63, 0)), random_op(25));
+    end
+
+    for (int n = 0; n < 12; n++) begin
+      word     = word_at(slice, bank, address[14 + n]);
+      position = $urandom_range(63, 0);
+      for (int i = 0; i < 8; i++) begin
+        if (n % 2 == 0) push_taken(i % 2, vertex_of(word, position + 7 * i), random_op(25));
+        else            push_taken(i % 2, vertex_of(word, position + 7 * ((i + n / 2) % 4)), OP_TEST_SET);
+      end
+    end
+    settle();
+  endtask
+
+  // Port 1 holds the lowest entries of a slice with words that wait for one
+  // sub-bank, then both ports fill a merge group on another sub-bank, which
+  // lands in the next free entry. Every entry of every slice so carries a
+  // full group of fresh bits with both ops for each sub-bank. Alternate
+  // sub-banks take the complemented bit positions, so that every position
+  // bit of every slot is seen at 0 and at 1.
+  task automatic groups_behind_open_entries();
+    int unsigned address;
+    int unsigned word;
+    int unsigned position;
+    for (int s = 0; s < 4; s++) begin
+      for (int busy = 0; busy < 10; busy++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          address = $urandom_range(255, 0);
+          for (int i = 0; i < busy; i++) begin
+            push(1, vertex_of(word_at(s, (bank + 1) % 4, (address + i) % 256), $urandom_range(63, 0)), random_op(20));
+          end
+          word     = word_at(s, bank, address);
+          position = $urandom_range(63, 0);
+          for (int i = 0; i < 8; i++) begin
+            push_taken(i % 2, vertex_of(word, bank % 2 == 0 ? position + 7 * i : 63 - (position + 7 * i) % 64),
+                       random_op(40), i == 0 ? busy : 0);
+          end
+          settle();
+        end
+      end
+    end
+  endtask
+
   task automatic run_hot();
     int unsigned words[$];
     int unsigned word;
@@ -1732,6 +1895,17 @@ module amo_tb;
     logic [31:0] value;
 
     set_base(32'h0060_0000);
+    axi_write(REG_WINDOW, 32'h3);
+
+    // completions piled up after bank conflicts, on every sub-bank
+    for (int bank_index = 0; bank_index < 16; bank_index++) begin
+      piled_completions(bank_index / 4, bank_index % 4);
+    end
+    test_taken();
+
+    bitmap_clear();
+    groups_behind_open_entries();
+    test_taken();
 
     // a full window with both ports on one bit
     for (int variant = 0; variant < 8; variant++) begin
@@ -1855,6 +2029,28 @@ module amo_tb;
     end
   endtask
 
+  // Port 1 opens up to nine entries on one sub-bank of a slice, and port 0
+  // then sends one request to another sub-bank, which takes the next free
+  // entry. Nothing else shares its sub-bank or its port, so it must see the
+  // nominal latency whichever entry holds it.
+  task automatic entry_probes(int code);
+    int unsigned address;
+    for (int s = 0; s < 4; s++) begin
+      for (int busy = 0; busy < 10; busy++) begin
+        address = $urandom_range(255, 0);
+        for (int i = 0; i < busy; i++) begin
+          push(1, vertex_of(word_at(s, 0, (address + i) % 256), $urandom_range(63, 0)), random_op(20));
+        end
+        push(0, vertex_of(word_at(s, 1 + busy % 3, address), $urandom_range(63, 0)), OP_TEST_SET, busy);
+        settle();
+        if (last_latency[0] != NOMINAL_LATENCY - (3 - code)) begin
+          fail($sformatf("slice %0d request behind %0d open entries took %0d cycles at window code %0d, nominal %0d",
+                         s, busy, last_latency[0], code, NOMINAL_LATENCY - (3 - code)));
+        end
+      end
+    end
+  endtask
+
   task automatic run_latency();
     longint start[2];
     longint quiet_from;
@@ -1877,20 +2073,23 @@ module amo_tb;
     timed_phase = 0;
     $display("FIGURE max_latency_cycles %0d", max_latency);
 
-    // an isolated request loses one cycle per step of window length below 4
+    // an isolated request takes the nominal latency, one cycle less per step
+    // of window length below 4, from either port to every slice
     for (int code = 3; code >= 0; code--) begin
       axi_write(REG_WINDOW, code);
       wait_cycles(20);
       for (int s = 0; s < 4; s++) begin
-        push(s % 2, vertex_of(random_word_of_slice(s), $urandom_range(63, 0)), OP_TEST_SET);
-        settle();
-        isolated[code][s] = last_latency[s % 2];
-        if (isolated[code][s] != isolated[3][s] - (3 - code)) begin
-          fail($sformatf("slice %0d isolated latency %0d at window code %0d, %0d at code 3",
-                         s, isolated[code][s], code, isolated[3][s]));
+        for (int p = 0; p < 2; p++) begin
+          push(p, vertex_of(random_word_of_slice(s), $urandom_range(63, 0)), OP_TEST_SET);
+          settle();
+          isolated[code][s] = last_latency[p];
+          if (isolated[code][s] != NOMINAL_LATENCY - (3 - code)) begin
+            fail($sformatf("port %0d slice %0d isolated latency %0d at window code %0d, nominal %0d",
+                           p, s, isolated[code][s], code, NOMINAL_LATENCY - (3 - code)));
+          end
         end
-        if (isolated[code][s] > LATENCY_LIMIT) fail("isolated latency above the limit");
       end
+      entry_probes(code);
     end
     $display("FIGURE isolated_latency_cycles %0d", isolated[3][0]);
     if (timed_checked < 2000) fail($sformatf("only %0d responses were timed", timed_checked));
