@@ -338,13 +338,20 @@ address. Release is in slot order, one response per cycle, and
    ===========  ==================  ================================================  =======================================
    State        ``ctl_clear``       Leaves when                                       Next
    ===========  ==================  ================================================  =======================================
-   idle         0                   a write of ``CONTROL.CLEAR`` is accepted          request
+   idle         0                   a write of ``CONTROL.CLEAR`` is accepted          request, or start while a slice still
+                                                                                      shows ``ctl_clear_done``
+   start        0                   every slice shows ``ctl_clear_done`` at 0         request
    request      1                   all four slices report ``ctl_clear_done``         release
-   release      0                   all four slices have dropped ``ctl_clear_done``   idle, or request if a clear was
+   release      0                   all four slices have dropped ``ctl_clear_done``   idle, or start if a clear was
                                                                                       written during release
    ===========  ==================  ================================================  =======================================
 
-``STATUS.CLEAR_BUSY`` reads 1 in request and release. While it is 1 both
+The start state keeps a stale done from ending a clear before a slice has
+swept. The pipeline model found that case after a configuration reset that
+ends while a slice still shows done (Marshland-AMO protocol models,
+section 7, case M12).
+
+``STATUS.CLEAR_BUSY`` reads 1 in start, request and release. While it is 1 both
 request ports are held. A write of 1 during request has no further effect.
 
 A core reset during request resets the slices, which start the sweep again
