@@ -194,7 +194,7 @@ below are listed with their fix, cover and status.
        results until its last completion has left, so completions wait in the
        window, which holds back new requests instead of dropping any.
      - ``test=hot``, pipeline model
-     - fixed in the specification, test not yet run
+     - fixed; the covering runs pass at commit 378f885
    * - S2
      - A core reset alone withdrew an AXI4-Lite response already valid. With
        ``axil_bvalid`` at 1 and ``axil_bready`` at 0 the hub is committed to
@@ -204,7 +204,7 @@ below are listed with their fix, cover and status.
      - During a core reset alone only the ready outputs are held at 0. A valid
        response stays, with its payload, until it is taken.
      - ``test=core_reset``
-     - fixed in the specification, test not yet run
+     - fixed; the covering runs pass at commit 378f885
    * - S3
      - Accepted requests could be checked against a new segment base. With
        the base at 0x00010000 and a request for 0x00010005 waiting in the skid
@@ -215,7 +215,7 @@ below are listed with their fix, cover and status.
      - Each request uses the base in force on its accepting edge, captured
        with it in the input register.
      - ``test=cfg_reset``, ``test=range``
-     - fixed in the specification, test not yet run
+     - fixed; the covering runs pass at commit 378f885
    * - S4
      - A configuration reset during a clear had no defined effect. With 100
        of 256 addresses cleared, the flag was reset with the other registers,
@@ -226,4 +226,4 @@ below are listed with their fix, cover and status.
        until every slice has stopped clearing, and the bitmap is undefined
        until a new clear completes.
      - ``test=cfg_reset``
-     - fixed in the specification, test not yet run
+     - fixed; the covering runs pass at commit 378f885

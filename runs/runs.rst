@@ -20,9 +20,11 @@ Figures that rest on the typical-only SRAM models are estimates.
    S2    amo_slice   placed     +108.5   0      +10.0       0         --     114.7 x 114.7       60a9424, WINDOW_DEPTH 10, 25,194 cells
    T1    amo_top     placed     -7.6     -7.6   +8.2        0         --     291.1 x 265.7       60a9424 with the S1 slice views
    T2    amo_top     placed     +16.0    0      +8.0        0         --     268.8 x 243.5       0f0d779 with the S2 slice views
+   S3    amo_slice   routed     +28.0    0      +4.6        0         0      114.7 x 114.7       2e97ec9, routed, GDS, sign-off run
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
-No level has been routed yet, so no DRC count exists.
+Run S3 is the slice's whole ``signoff`` run on its routed database, with
+parasitics extracted by the sign-off command. The top has not been routed.
 
 2. Records
 ==========
@@ -31,3 +33,4 @@ The records are kept beside this table, one per decision:
 
 - Slice placement and the window depth (runs S1 and S2)
 - Top placement (runs T1 and T2)
+- Slice back end and sign-off (run S3)

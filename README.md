@@ -13,45 +13,55 @@ OpenROAD-flow-scripts.
 The top is 268.8 x 243.5 um: the west strip holds the two ingress ports,
 reorder buffers and the configuration slave, and the four slices (outlines)
 stand 2 by 2 east of it, with the dispatch registers in the horizontal channel.
+Each slice (runs/amo_slice_routed.png) has its four SRAMs on its outer edge.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure.
-Placement figures are from the flow's own timing on placement parasitics with
-ideal clocks, and rest on the typical-only SRAM models, so they are estimates.
-Runs are listed in [runs/runs.rst](runs/runs.rst).
+Slice figures are from the whole `signoff` run on the routed slice (run S3,
+flow of commit 2e97ec9) unless marked. Top figures are from the flow's own
+timing on the placed top (run T2, commit 0f0d779), with placement parasitics
+and ideal clocks. The SRAM models are typical-only, so every timing figure is
+an estimate. Every run is listed in the run table (runs/runs.rst).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, random vertices | 2 requests/cycle (goal at least 1.99) | 2.000 | `test=workload`, commit 0f0d779 |
-| Latency without bank conflicts | at most 20 cycles | 16 isolated, 17 worst in `test=latency` | bench, commit 0f0d779 |
-| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +108.5 ps, top +16.0 ps (placed) | runs S2, T2 |
-| Hold at FF | slack at least 0 | slice +10.0 ps, top +8.0 ps (placed) | runs S2, T2 |
-| Cells per slice | about 24,000 | 24,134 placed, 25,194 synthesized (WINDOW_DEPTH 10) | run S2 |
-| Top's own cells | about 18,000 | 12,160 placed, 10,628 synthesized | run T2 |
-| Whole block | about 114,000 cells, 18 SRAMs | 108,696 placed cells, 16 fakeram_256x64 and 2 fakeregfile_128x64 | runs S2, T2 |
-| Slice utilization | at most 52% routed | 48.3% placed | run S2 |
-| Channels between slices | at most 12 um | 11.86 and 11.94 um | run T2 |
-| Block aspect | 1.0 to 1.3 | 1.10 | run T2 |
-| SLVT share | at most 32% of instances | 0% (LVT and RVT only) | runs S2, T2 |
-| Clock insertion, skew | 600 ps (700 on cfg_clk); 80 ps per slice, 100 ps block | no clock tree built yet | open |
-| Clock-gated flip-flops | at least 90% | not measured by a project script yet | open |
-| Idle over full-load power | at most 15% | not measured yet | open |
-| Static IR drop | 0.5% per slice, 2.5% top | not run | open |
-| Mutants | 26 of 30, 14 of 20 in control | see signoff/pending | open |
+| Sustained rate, random vertices | 2 requests/cycle (goal at least 1.99) | 2.000 | bench `test=workload`, S3 |
+| Latency without bank conflicts | at most 20 cycles | 16 isolated, 17 at most | bench `test=latency`, S3 |
+| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +28.0 ps routed; top +16.0 ps placed | S3, T2 |
+| Hold at FF | slack at least 0 | slice +4.6 ps routed; top +8.0 ps placed | S3, T2 |
+| Clock skew, insertion | 80 ps and 600 ps per slice; 100 ps and 600 ps (700 on cfg_clk) block | slice 45.1 ps and 337.7 ps; top not built | S3 |
+| Clock-pin slew at TT | at most 60 ps | slice 24.1 ps | S3 |
+| Static IR drop | 0.5% per slice, 2.5% top | slice 0.25%; top not run | S3 |
+| DRC, LVS, routing | clean | slice: 0 DRC, LVS pass, 0 router violations | S3 |
+| Cells per slice | about 24,000 | 26,148 placed after the tree and repair, 25,190 synthesized (WINDOW_DEPTH 10) | S3 |
+| Top's own cells | about 18,000 | 12,160 placed, 10,628 synthesized | T2 |
+| Whole block | about 114,000 cells, 18 SRAMs | 116,752 cells (4 routed slices and the placed top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | S3, T2 |
+| Slice utilization | at most 52% | 50.5% routed | S3 |
+| Channels between slices | at most 12 um | 11.86 and 11.94 um | T2 |
+| Block aspect | 1.0 to 1.3 | 1.10 (268.8 x 243.5 um) | T2 |
+| SLVT share | at most 32% of instances | 0% (LVT and RVT only) | S3, T2 |
+| Clock-gated flip-flops | at least 90% | slice 97.3%, top 98.2%, block 97.4% | S3, T2 |
+| Clock trunk on its layers | at least 95% | slice 90.0% on M5 and M6 (miss) | S3 |
+| Reserved M6 tracks, padding | no signal wire, every listed cell | slice clean | S3 |
+| Idle over full-load power | at most 15% | not measured yet (needs the routed top) | open |
+| Mutants | 26 of 30, 14 of 20 in control | slice 86.7% and 90.0%; top passes with the bench of commit 378f885 | S3 |
 
 ## Status
 
-The specification (doc/spec.rst), the port and register guide
-(doc/interface.rst), the review table, the Murphi models (`make model`), the
-full RTL, the reference model and the twelve-run testbench are in place, and
-every bench run passes at both levels. Both levels are synthesized and placed
-at full size with timing met at placement.
+The specification, the port and register guide, the review table, the
+protocol models (`make model`), the full RTL, the reference model and the
+twelve-run testbench are in place, and every bench run passes at both levels.
+Both levels are synthesized and placed at full size with timing met. The slice
+is routed to GDS and its whole `signoff` run passes every check but gate-level
+simulation and the record (see signoff/pending).
 
-Open: the mutant bars at both levels, scan stitching, clock trees, routing,
-GDS, the hand-off views, the full `signoff` runs and the project's own
-post-layout scripts. The design is not signed off. Each known miss stands in
-signoff/pending with its figure.
+Open: the top's clock tree, routing, GDS and whole `signoff` run; the slice's
+gate-level runs from an all-ones start, where the RTL assertions fire before
+the first reset; the slice's clock trunk share (90.0% against 95%); the idle
+power ratio, flat timing and the top's post-layout checks; the hand-off views.
+The design is not signed off. Each known miss stands in signoff/pending with
+its figure.
 
 ## Tools
 
@@ -70,4 +80,6 @@ It runs the lock, design, bench and mutant checks of `signoff` at both levels,
 the slice through global placement with its floorplan and supply checks, and
 `signoff --early` on the placed slice and on the top's synthesized netlist.
 `make slice-place` and `make top-place` build the placed databases under
-`build/`, and `make model` runs the protocol models.
+`build/`, `make slice-signoff` takes the slice to GDS and runs `signoff` on it,
+`make checks` runs the project's own checks, and `make model` runs the
+protocol models.
