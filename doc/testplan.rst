@@ -167,13 +167,13 @@ bench configuration adds a seed to most runs (``+seed=N``, default 1), and
    ``+test=cfg_reset``     5,100   6 us
    ``+test=reset_min``     16,300  20 us
    ``+test=first_access``  4,200   5 us
-   ``+test=hot``           6,200   8 us            ``hot_rate_port0``,
+   ``+test=hot``           12,200  15 us           ``hot_rate_port0``,
                                                    ``hot_rate_port1``
    ``+test=latency``       9,400   12 us           ``max_latency_cycles``,
                                                    ``isolated_latency_cycles``
    ======================  ======  ==============  ===================================
 
-Every run also prints ``FIGURE cycles``. The twelve runs take about 70,000
+Every run also prints ``FIGURE cycles``. The twelve runs take about 76,000
 ``core_clk`` cycles and 4 seconds of simulation together.
 
 4.1 workload
@@ -348,10 +348,16 @@ each of twelve further words for four cycles, which gives twelve full merge
 groups whose completions pile up behind the sub-bank. Even words carry
 eight fresh bits with both ops and odd words four bits taken twice by
 test-and-set. Every response must arrive, in order and with its outcome,
-and neither port may stop. Next, for each slice and for 0 to 9 entries
-held open by port 1 with words of one sub-bank, both ports fill a merge
-group on another sub-bank, which lands in the next free entry. Every entry
-of every slice so carries a full group of fresh bits.
+and neither port may stop.
+
+After a clear, for each slice, each sub-bank and 0 to 9 entries held open
+by port 1 with words of the next sub-bank, both ports fill a merge group of
+fresh bits with both ops, which lands in the next free entry. Every entry
+of every slice so carries a full group for every sub-bank. Alternate
+sub-banks use complemented bit positions, so that every position bit of
+every slot is seen at 0 and at 1. After each of these two phases, every bit
+that it set is asked again by a test-and-set from the other port, and none
+of them may win, which shows a bit written to the wrong place.
 
 In eight cases one port then sends 24 distinct words to one slice to fill
 its window and then a test-and-set to one bit, in the same slice or the
