@@ -45,7 +45,7 @@ an estimate. Every run is listed in the run table (runs/runs.rst).
 | Clock trunk on its layers | at least 95% | slice 90.0% on M5 and M6 (miss) | S3 |
 | Reserved M6 tracks, padding | no signal wire, every listed cell | slice clean | S3 |
 | Idle over full-load power | at most 15% | not measured yet (needs the routed top) | open |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 18 of 20; top 30 of 30 and 18 of 20 | CI on commit 2938345 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 (93.3%) and 18 of 20 (90.0%); top 30 of 30 and 18 of 20 | CI on commit 2938345 |
 
 ## Status
 
