@@ -148,9 +148,12 @@ slice-rules:
 	  status=$$?; grep '^RULE' $(SLICE_STAGE_LOGS)/rules_$(SLICE_STAGE).log | tee $(SLICE_REPORTS)/$(SLICE_STAGE)_rules.rpt; \
 	  exit $$status
 
+# SLICE_SIGNOFF_ARGS=--record renews the slice's row of runs/signoff.csv.
+SLICE_SIGNOFF_ARGS ?=
+
 slice-signoff:
 	cd $(FLOW_REPOSITORY) && taskset -c $(SLICE_CPUS) signoff run signoff/amo_slice.toml -j $(SLICE_THREADS) \
-	  --out $(SLICE_WORK)/signoff_full
+	  $(SLICE_SIGNOFF_ARGS) --out $(SLICE_WORK)/signoff_full
 
 slice-picture:
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE=$(SLICE_WORK)/amo_slice_placed.png \

@@ -1,0 +1,24 @@
+name,figure,value
+amo_slice,bench_cycles,5675
+amo_slice,bench_hot_rate_port0,0.2573
+amo_slice,bench_hot_rate_port1,0.26
+amo_slice,bench_idle_end_ns,5458.8
+amo_slice,bench_idle_start_ns,458.8
+amo_slice,bench_isolated_latency_cycles,16
+amo_slice,bench_max_latency_cycles,17
+amo_slice,bench_requests_per_cycle,2
+amo_slice,bench_spread_max_latency_cycles,16
+amo_slice,bench_workload_end_ns,6633.8
+amo_slice,bench_workload_start_ns,1633.8
+amo_slice,cell_area_um2,3566.87
+amo_slice,core_area_um2,12640
+amo_slice,die_area_um2,13160.4
+amo_slice,excepted_endpoints,0
+amo_slice,exceptions,4
+amo_slice,hold_slack_ns,0.005984
+amo_slice,period_ns,1.25
+amo_slice,power_mw,16.9921
+amo_slice,setup_slack_ns,0.026432
+amo_slice,synth_cells,25190
+amo_slice,timed_endpoints,13466
+amo_slice,wire_length_um,172178
