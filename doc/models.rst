@@ -307,7 +307,8 @@ top-level testbench.
        cycle g+2, before the first write, and its first slot would win again.
      - Forwarding from WR to MOD is required. Test: two closed entries of one
        word granted one cycle apart, made by holding the sub-bank with
-       another word, in which exactly one test-and-set wins.
+       another word, in which exactly one test-and-set wins. Covered by
+       the testbench run ``collisions``.
    * - M3
      - Pipeline variant with the grant hold removed. An entry closes while the
        one before it is in MOD and is granted at once, and its RD falls on the
@@ -320,7 +321,8 @@ top-level testbench.
        younger is resolved first.
      - Oldest-first is required at least among entries of one word. Found
        only at the deep size. Test: two closed entries of one word behind a
-       busy sub-bank, with requests of one port in both.
+       busy sub-bank, with requests of one port in both. Covered by the
+       testbench run ``hot``.
    * - M5
      - Pipeline variant of an earlier design with a completion queue and
        places reserved at grant. With 1 place per port and entries of up to 3
@@ -380,7 +382,10 @@ top-level testbench.
        ``amo_cfg``, not only the fall. Test: a
        configuration reset after every slice reports done, a clear written in
        the first cycle after the hold-off, and a check that every word reads
-       0 when ``CLEAR_BUSY`` falls.
+       0 when ``CLEAR_BUSY`` falls. Covered by the testbench run
+       ``cfg_reset``. The words are already 0 after the first sweep, so
+       the bench checks instead that the new clear holds the request ports
+       for a full sweep of 256 cycles.
    * - M13
      - Message model with the release state removed. A clear ends, another is
        written at once, and the done levels of the first end it.

@@ -159,21 +159,21 @@ bench configuration adds a seed to most runs (``+seed=N``, default 1), and
                                                    ``workload_start_ns``,
                                                    ``workload_end_ns``
    ``+test=idle``          4,400   5 us            ``idle_start_ns``, ``idle_end_ns``
-   ``+test=collisions``    2,300   3 us
+   ``+test=collisions``    2,600   3 us
    ``+test=axil``          1,600   2 us
    ``+test=clear``         5,300   7 us
    ``+test=range``         2,400   3 us
    ``+test=core_reset``    7,400   9 us
-   ``+test=cfg_reset``     5,100   6 us
+   ``+test=cfg_reset``     5,800   7 us
    ``+test=reset_min``     16,300  20 us
    ``+test=first_access``  4,200   5 us
-   ``+test=hot``           12,200  15 us           ``hot_rate_port0``,
+   ``+test=hot``           12,400  15 us           ``hot_rate_port0``,
                                                    ``hot_rate_port1``
    ``+test=latency``       9,400   12 us           ``max_latency_cycles``,
                                                    ``isolated_latency_cycles``
    ======================  ======  ==============  ===================================
 
-Every run also prints ``FIGURE cycles``. The twelve runs take about 76,000
+Every run also prints ``FIGURE cycles``. The twelve runs take about 77,000
 ``core_clk`` cycles and 4 seconds of simulation together.
 
 4.1 workload
@@ -200,6 +200,15 @@ block still works. Covers the idle power target and review finding R1.
 
 The run sends directed cases that meet on one word or one bit:
 
+- on one sub-bank of each slice, three cycles of distinct words from both
+  ports, then two entries of one word, each with a test-and-set of one bit
+  from both ports and the first also with a second bit from port 0 (case
+  M2 of the protocol models). The busy sub-bank holds both entries until
+  they take the two grants of a pair, so the second needs the word
+  forwarded from the first one's write. After a ``COUNT_RESET``, ``WORD_COUNT`` must be exactly 8.
+  Port 1's two responses must arrive one cycle apart, and the first of them
+  at least the nominal latency after the second entry's request was
+  accepted. Test-and-sets of both bits afterwards must not win.
 - six test-and-sets to one bit from one port
 - three test-and-sets to one bit from each port, with the ports offset by
   -3 to +4 cycles
@@ -309,8 +318,16 @@ configuration reset cancels a clear near the end of its sweep, with its
 first sampling ``cfg_clk`` edge 250, 252, 254, 256 or 258 cycles after the
 write's acceptance. Bits in the last two words of every sub-bank and in one
 other word are taken before each trial, and all of them must win again
-after the next clear. Covers guide
-4, 6, 7.1 and 7.3, and review finding R5.
+after the next clear.
+
+Last, case M12 of the protocol models takes the same bits and writes a
+clear. A configuration reset of minimum length starts on the last
+``cfg_clk`` edge at least 6 cycles before the point at which the previous
+clear released the request ports, so it meets the clear after its sweep
+while the slices report done. The ports must still be held when it starts.
+A clear presented in the first cycle after the reset must be accepted within
+the hold-off and hold the ports for at least 256 cycles, the length of a
+sweep, and every bit must win again after it. Covers guide 4, 6, 7.1 and 7.3, and review finding R5.
 
 4.9 reset_min
 -------------
@@ -341,11 +358,21 @@ guide 4. Covers review finding R1.
 4.11 hot
 --------
 
-The run opens with case S1 of the second design review on each of the 16
-sub-banks, at a window length of 4. The ports first send 14 distinct words
-of the sub-bank in 7 cycles, which fills the window. Both ports then send
-each of twelve further words for four cycles, which gives twelve full merge
-groups whose completions pile up behind the sub-bank. Even words carry
+The run opens with case M4 of the protocol models on one sub-bank of each
+slice, at a window length of 4. Three cycles of distinct words from both
+ports keep the sub-bank busy. One port then sends two test-and-sets of one
+bit 7 cycles apart, which open two entries of one word, and the other port a
+younger word between them. The first entry must still wait when the second
+has closed, so its response must arrive at least the nominal latency after
+the second request was accepted. The three responses must arrive in the age
+order of their entries, ``WORD_COUNT`` must be 9 for the 9 requests, and
+only the first test-and-set may win.
+
+Case S1 of the second design review follows on each of the 16 sub-banks.
+The ports first send 14 distinct words of the sub-bank in 7 cycles, which
+fills the window. Both ports then send each of twelve further words for
+four cycles, which gives twelve full merge groups whose completions pile up
+behind the sub-bank. Even words carry
 eight fresh bits with both ops and odd words four bits taken twice by
 test-and-set. Every response must arrive, in order and with its outcome,
 and neither port may stop.
@@ -428,7 +455,27 @@ flow's scripts.
    S4       configuration reset during a clear        cfg_reset
    =======  ========================================  ==============================
 
-6. Limits
+6. Coverage of the protocol models
+==================================
+
+The counterexamples of the Marshland-AMO protocol models, section 7, that
+need a sequence of their own at the pins are listed below with the run that
+holds each.
+
+.. table:: Model counterexamples
+
+   ====  ===============================================  ==========
+   Case  Sequence                                         Run
+   ====  ===============================================  ==========
+   M2    two entries of one word granted in consecutive   collisions
+         cycles behind a busy sub-bank
+   M4    two closed entries of one word and a younger     hot
+         word behind a busy sub-bank
+   M12   clear in the first cycle after a configuration   cfg_reset
+         reset while the slices report done
+   ====  ===============================================  ==========
+
+7. Limits
 =========
 
 Some rules of the guide cannot be seen at the pins, or name no exact figure.
@@ -451,4 +498,14 @@ The bench reads them as follows.
 - Merging is checked only as a non-zero ``MERGE_COUNT`` after a burst to one
   word and on a hot sub-bank, and through the sum of ``WORD_COUNT`` and
   ``MERGE_COUNT``.
+- Grants are not visible at the pins. The bench infers them from response
+  times, because on a port with no other response waiting a response follows
+  its grant by a fixed number of cycles, and counts entries with
+  ``WORD_COUNT``.
+- Whether a slice still shows done to the clear state machine when a clear
+  arrives after a configuration reset is not visible at the pins. The words
+  are already 0 after the cancelled clear's sweep, so case M12 checks that
+  the new clear holds the request ports for a full sweep. The bench measures
+  that hold at every clear, from the write's acceptance to the first edge
+  more than 8 cycles later that samples ``req0_ready`` at 1.
 - Counter wrap at 2^32 and scan shift are not run.

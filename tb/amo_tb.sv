@@ -6,8 +6,9 @@
 module amo_tb;
   import amo_model_pkg::*;
 
-  localparam int SCAN_CHAINS = 27;
-  localparam int SPAN        = BITMAP_BITS;
+  localparam int SCAN_CHAINS  = 27;
+  localparam int SPAN         = BITMAP_BITS;
+  localparam int SWEEP_CYCLES = 256;
 
   // ==========================================================================
   // Design under test
@@ -265,6 +266,22 @@ module amo_tb;
   bit          idle_reference_taken;
   logic [63:0] idle_reference;
 
+  // ---- Delivery trace ------------------------------------------------------
+  typedef struct {
+    int          port;
+    logic [15:0] tag;
+    longint      accepted;
+    longint      delivered;
+  } delivery_t;
+
+  bit          tracing;
+  delivery_t   trace[$];
+
+  // ---- Port hold of a clear ------------------------------------------------
+  longint      hold_from;
+  int          hold_span;
+  int          holds_timed;
+
   // ==========================================================================
   // Sampling and commit
   // ==========================================================================
@@ -412,6 +429,7 @@ module amo_tb;
         rsp_waiting[p] = 0;
         if (cfg_in_reset) deliveries_in_cfg_reset++;
         if (request != null) last_latency[p] = first_valid_edge[p] - request.cycle;
+        if (tracing && request != null) trace.push_back('{p, request.tag, request.cycle, e});
         if (request != null && request.timed && !request.conflict) begin
           latency = first_valid_edge[p] - request.cycle;
           timed_checked++;
@@ -423,6 +441,14 @@ module amo_tb;
         end
       end
     end
+
+    // port hold of a clear
+    if (hold_from >= 0 && e > hold_from + CLEAR_GRACE && s_req_ready[0] === 1'b1) begin
+      hold_span = int'(e - hold_from);
+      holds_timed++;
+      hold_from = -1;
+    end
+    if (core_low || cfg_low) hold_from = -1;
 
     // reset effects after the edge's own transfers
     if (core_low) begin
@@ -491,6 +517,9 @@ module amo_tb;
         wr_accepted    = 1;
         wr_accept_edge = e;
         wr_expect      = model.write_accepted(wr_addr, wr_data, wr_strb, e);
+        if ({wr_addr[11:2], 2'b00} == REG_CONTROL && wr_strb[0] && wr_data[0] && hold_from < 0) begin
+          hold_from = e;
+        end
       end else if (wr_accepted && s_bvalid === 1'b1) begin
         if (!wr_b_seen) begin
           wr_b_seen = 1;
@@ -713,6 +742,15 @@ module amo_tb;
   function automatic void stop_traffic();
     stimulus[0].delete();
     stimulus[1].delete();
+  endfunction
+
+  function automatic delivery_t traced(int p, logic [15:0] tag);
+    delivery_t found;
+    found = '{p, tag, -1, -1};
+    foreach (trace[i]) begin
+      if (trace[i].port == p && trace[i].tag == tag) found = trace[i];
+    end
+    return found;
   endfunction
 
   // Blocking helpers hand their loops to server processes, so that each
@@ -966,6 +1004,7 @@ module amo_tb;
     wait_cycles(2);
     checking = 1;
     wait_cycles(16);
+    $asserton;
     core_rst_n = 1'b1;
     cfg_rst_n  = 1'b1;
     wait_cycles(12);
@@ -1022,6 +1061,71 @@ module amo_tb;
   // ==========================================================================
   // Run: collisions
   // ==========================================================================
+  // Three cycles of distinct words keep a sub-bank busy while two entries of
+  // one word close behind them, each with a test-and-set of one bit from
+  // both ports. The two then take the grants of one pair, so the second
+  // reads the word before the first has written it and needs the forwarded
+  // word. A second bit in the first entry only must survive that write.
+  task automatic entries_granted_in_pair(int slice, int bank);
+    int unsigned address;
+    int unsigned word;
+    int unsigned position;
+    int unsigned extra;
+    logic [15:0] first_tag;
+    delivery_t   first;
+    delivery_t   second;
+    logic [31:0] word_count;
+    logic [31:0] merge_count;
+
+    axi_write(REG_CONTROL, 32'h2);
+    address  = $urandom_range(248, 0);
+    word     = word_at(slice, bank, address + 6);
+    position = $urandom_range(63, 0);
+    extra    = (position + 1 + $urandom_range(61, 0)) % 64;
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        push(p, vertex_of(word_at(slice, bank, address + 2 * i + p), $urandom_range(63, 0)), random_op(25));
+      end
+    end
+    first_tag = next_tag[1] + 3;
+    push(0, vertex_of(word, position), OP_TEST_SET);
+    push(0, vertex_of(word, extra), OP_TEST_SET);
+    push(0, vertex_of(word, position), OP_TEST_SET, 5);
+    push(1, vertex_of(word, position), OP_TEST_SET);
+    push(1, vertex_of(word, position), OP_TEST_SET, 6);
+    trace.delete();
+    tracing = 1;
+    settle();
+    tracing = 0;
+
+    // two entries for the word
+    axi_read(REG_WORD, word_count);
+    axi_read(REG_MERGE, merge_count);
+    model.check_word_merge(word_count, merge_count, cycle);
+    if (word_count != 8) begin
+      fail($sformatf("slice %0d bank %0d: %0d read-modify-writes, expected 6 for the busy words and 2 for the pair",
+                     slice, bank, word_count));
+    end
+
+    // A response follows its grant by a fixed time on a port with nothing
+    // else waiting, so port 1, with one slot in each entry, shows the gap
+    // between the grants.
+    first  = traced(1, first_tag);
+    second = traced(1, first_tag + 16'd1);
+    if (first.delivered < 0 || second.delivered - first.delivered != 1) begin
+      fail($sformatf("slice %0d bank %0d: the two entries answered %0d cycles apart, expected 1",
+                     slice, bank, second.delivered - first.delivered));
+    end
+    if (first.delivered - second.accepted < NOMINAL_LATENCY) begin
+      fail($sformatf("slice %0d bank %0d: the first entry answered %0d cycles after the second was accepted, so it did not wait for it",
+                     slice, bank, first.delivered - second.accepted));
+    end
+
+    push(1, vertex_of(word, extra), OP_TEST_SET);
+    push(0, vertex_of(word, position), OP_TEST_SET);
+    settle();
+  endtask
+
   task automatic run_collisions();
     int unsigned offset;
     int unsigned word;
@@ -1034,6 +1138,9 @@ module amo_tb;
     logic [31:0] value;
 
     set_base(32'h0000_4000);
+
+    // consecutive grants on one word
+    for (int s = 0; s < 4; s++) entries_granted_in_pair(s, (s + 1) % 4);
 
     // same bit from one port
     for (int n = 0; n < 4; n++) begin
@@ -1564,10 +1671,7 @@ module amo_tb;
   // A clear cancelled in its last cycles leaves the last words of each
   // sub-bank set, so bits there and elsewhere are taken before it, and the
   // next clear must free every one of them.
-  task automatic cancel_late_clear(int offset);
-    int unsigned bits[$];
-    longint      start_edge;
-
+  task automatic take_late_bits(ref int unsigned bits[$]);
     bits.delete();
     for (int s = 0; s < 4; s++) begin
       for (int bank = 0; bank < 4; bank++) begin
@@ -1578,7 +1682,13 @@ module amo_tb;
     end
     foreach (bits[i]) push(i % 2, base + bits[i], OP_TEST_SET);
     settle();
+  endtask
 
+  task automatic cancel_late_clear(int offset);
+    int unsigned bits[$];
+    longint      start_edge;
+
+    take_late_bits(bits);
     align_cfg();
     axi_write_start(REG_CONTROL, 32'h1);
     while (!wr_accepted && !wr_done) tick();
@@ -1589,6 +1699,50 @@ module amo_tb;
     wait_cycles(20);
 
     bitmap_clear();
+    claim_again(bits);
+  endtask
+
+  // The reset starts a few cycles before the point at which the last full
+  // clear released the ports, so it meets the clear after its sweep while
+  // the slices report done. A new clear follows in the first cycle after the
+  // reset, and a done left over from the cancelled one must not end it, so
+  // it must hold the ports for a full sweep.
+  task automatic clear_after_done_reset();
+    int unsigned bits[$];
+    int          offset;
+    int          timed;
+    longint      start_edge;
+    longint      deadline;
+
+    offset = (hold_span - 6) & ~1;
+    if (offset < SWEEP_CYCLES) begin
+      fail($sformatf("the last clear held the ports for %0d cycles, too few to place a reset after its sweep",
+                     hold_span));
+    end
+    take_late_bits(bits);
+
+    align_cfg();
+    axi_write_start(REG_CONTROL, 32'h1);
+    while (!wr_accepted && !wr_done) tick();
+    start_edge = wr_accept_edge;
+    timed      = holds_timed;
+    while (cycle + 1 < start_edge + offset || cfg_clk !== 1'b0) tick();
+    cfg_reset_pulse(4);
+    base = 32'h0;
+    if (holds_timed != timed) fail("the configuration reset came after the clear had released the ports");
+
+    axi_write_start(REG_CONTROL, 32'h1);
+    expect_write_taken_by(cfg_last + 10);
+    axi_wait_write();
+    timed = holds_timed;
+    poll_clear();
+    deadline = cycle + 100;
+    while (holds_timed == timed && cycle < deadline) tick();
+    if (holds_timed == timed) fail("the ports stayed held after the clear that followed the reset");
+    else if (hold_span < SWEEP_CYCLES) begin
+      fail($sformatf("the clear that followed the reset held the ports for only %0d cycles, less than a sweep",
+                     hold_span));
+    end
     claim_again(bits);
   endtask
 
@@ -1663,6 +1817,9 @@ module amo_tb;
 
     // cancelled near the end of the sweep, at five cfg_clk edges in turn
     for (int offset = 250; offset <= 258; offset += 2) cancel_late_clear(offset);
+
+    // clear right after a reset at done
+    clear_after_done_reset();
 
     for (int p = 0; p < 2; p++) push_random(p, 200, SPAN, 15);
     settle();
@@ -1884,6 +2041,62 @@ module amo_tb;
     end
   endtask
 
+  // Three cycles of distinct words keep a sub-bank busy. One port then sends
+  // two test-and-sets of one bit far enough apart to open two entries, and
+  // the other port a younger word between them. All three close while the
+  // older words hold the sub-bank, and the oldest must go first, or the
+  // later request would take the bit.
+  task automatic entries_behind_busy_bank(int slice, int bank, int port);
+    int unsigned address;
+    int unsigned word;
+    int unsigned position;
+    logic [15:0] first_tag;
+    logic [15:0] between_tag;
+    delivery_t   first;
+    delivery_t   between;
+    delivery_t   second;
+    logic [31:0] word_count;
+
+    axi_write(REG_CONTROL, 32'h2);
+    address  = $urandom_range(248, 0);
+    word     = word_at(slice, bank, address + 6);
+    position = $urandom_range(63, 0);
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        push(p, vertex_of(word_at(slice, bank, address + 2 * i + p), $urandom_range(63, 0)), random_op(25));
+      end
+    end
+    first_tag   = next_tag[port] + 3;
+    between_tag = next_tag[1 - port] + 3;
+    push(port, vertex_of(word, position), OP_TEST_SET);
+    push(port, vertex_of(word, position), OP_TEST_SET, 6);
+    push(1 - port, vertex_of(word_at(slice, bank, address + 7), $urandom_range(63, 0)), OP_TEST_SET, 1);
+    trace.delete();
+    tracing = 1;
+    settle();
+    tracing = 0;
+
+    // one entry per request
+    axi_read(REG_WORD, word_count);
+    if (word_count != 9) begin
+      fail($sformatf("slice %0d bank %0d: %0d read-modify-writes for 9 requests to distinct entries",
+                     slice, bank, word_count));
+    end
+
+    // wait and age order
+    first   = traced(port, first_tag);
+    second  = traced(port, first_tag + 16'd1);
+    between = traced(1 - port, between_tag);
+    if (first.delivered - second.accepted < NOMINAL_LATENCY) begin
+      fail($sformatf("slice %0d bank %0d: the first entry answered %0d cycles after the second was accepted, so it did not wait for it",
+                     slice, bank, first.delivered - second.accepted));
+    end
+    if (!(first.delivered < between.delivered && between.delivered < second.delivered)) begin
+      fail($sformatf("slice %0d bank %0d: responses at %0d, %0d and %0d are not in the age order of their entries",
+                     slice, bank, first.delivered, between.delivered, second.delivered));
+    end
+  endtask
+
   task automatic run_hot();
     int unsigned words[$];
     int unsigned word;
@@ -1896,6 +2109,9 @@ module amo_tb;
 
     set_base(32'h0060_0000);
     axi_write(REG_WINDOW, 32'h3);
+
+    // closed entries of one word
+    for (int s = 0; s < 4; s++) entries_behind_busy_bank(s, 3 - s, s % 2);
 
     // completions piled up after bank conflicts, on every sub-bank
     for (int bank_index = 0; bank_index < 16; bank_index++) begin
@@ -2136,7 +2352,11 @@ module amo_tb;
     $finish;
   endtask
 
+  // The design's own checks start once the power-on reset has reached every
+  // register. Gate-level runs of the top start the slices' RTL from any state,
+  // and their checks would otherwise judge it before the reset pipeline acts.
   initial begin
+    $assertoff;
     core_rst_n   = 1'b0;
     cfg_rst_n    = 1'b0;
     test_mode    = 1'b0;
@@ -2201,6 +2421,10 @@ module amo_tb;
     rd_r_seen     = 0;
     idle_watch    = 0;
     idle_reference_taken = 0;
+    tracing       = 0;
+    hold_from     = -1;
+    hold_span     = -1;
+    holds_timed   = 0;
     base          = 32'h0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
