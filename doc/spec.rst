@@ -541,6 +541,16 @@ are listed below.
    skew across the block    100 ps
    =======================  =================
 
+At the top the slice clock pins are not left to the tree builder, which
+balanced them against the top's registers with chains of delay buffers along
+the channel. A buffer beside the ``core_clk`` port drives the top's own tree
+and a buffer at the centre of the four slice clock pins. That buffer drives
+one buffer in the channel beside each slice pin, so that the slices see equal
+paths and only four short nets touch their pins. The slices' registers then
+arrive at their pin's time plus the latency inside the slice, which the slice
+view gives as its clock tree path range. The top's registers are brought to
+the middle of that range by a chain of buffers at the root of the top's tree.
+
 ``core_clk`` and ``cfg_clk`` are balanced to one common insertion delay, so the
 paths between them carry no more skew than the block limit. The common delay
 must meet the 600 ps of ``core_clk``, which leaves the ``cfg_clk`` limit with

@@ -124,3 +124,40 @@ dict for {slice_name patterns} $channel_registers {
   utl::info FLW 1023 "channel registers: $placed in front of $slice_name,\
     x [format %.2f [expr {double($span_lx) / $dbu}]] to [format %.2f [expr {double($span_ux) / $dbu}]] um"
 }
+
+# ------------------------------------------------------------------------------
+# Channels kept clear of strip logic
+# ------------------------------------------------------------------------------
+# Soft blockages over both channels keep the global placer from pulling the
+# reorder buffers and the dispatch logic out of the strip towards the middle
+# of the slice array, where the channels cross and every horizontal track of
+# the west mouth is needed. Without them global routing overflowed there. The
+# channel registers above are already placed, and repair and clock buffers
+# may still use the channels, because only the global placer reads soft
+# blockages.
+set slice_lx {}
+set slice_ux {}
+set slice_ly {}
+set slice_uy {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "amo_slice"} {
+    set box [$inst getBBox]
+    lappend slice_lx [$box xMin]
+    lappend slice_ux [$box xMax]
+    lappend slice_ly [$box yMin]
+    lappend slice_uy [$box yMax]
+  }
+}
+set west_lx  [tcl::mathfunc::min {*}$slice_lx]
+set west_ux  [tcl::mathfunc::min {*}$slice_ux]
+set east_lx  [tcl::mathfunc::max {*}$slice_lx]
+set south_uy [tcl::mathfunc::min {*}$slice_uy]
+set north_ly [tcl::mathfunc::max {*}$slice_ly]
+set core [$block getCoreArea]
+set horizontal [odb::dbBlockage_create $block $west_lx $south_uy [$core xMax] $north_ly]
+set vertical   [odb::dbBlockage_create $block $west_ux [$core yMin] $east_lx [$core yMax]]
+$horizontal setSoft
+$vertical setSoft
+utl::info FLW 1024 "channel registers: soft blockages over the channels,\
+  x [format %.2f [expr {double($west_ux) / $dbu}]] to [format %.2f [expr {double($east_lx) / $dbu}]] um\
+  and y [format %.2f [expr {double($south_uy) / $dbu}]] to [format %.2f [expr {double($north_ly) / $dbu}]] um"

@@ -149,12 +149,20 @@ proc place_row {names edge start step layer_name} {
   set position $start
   foreach name $names {
     set on_track [expr {$track_0 + round(($position - $track_0) / $track_pitch) * $track_pitch}]
+    # The pin runs along the layer's direction, into the die, so that the
+    # router reaches it on its track.
     switch $edge {
-      west  { set location [list 0 $on_track] }
-      south { set location [list $on_track 0] }
+      west  {
+        set location [list 0 $on_track]
+        set size     [list [expr {8 * $width}] $width]
+      }
+      south {
+        set location [list $on_track 0]
+        set size     [list $width [expr {8 * $width}]]
+      }
     }
     place_pin -pin_name $name -layer $layer_name -location $location \
-      -pin_size [list $width [expr {8 * $width}]] -force_to_die_boundary
+      -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
   }
   return $position

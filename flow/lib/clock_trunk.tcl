@@ -2,8 +2,9 @@
 # clock_trunk.tcl : trunk and leaf nets of a gated clock tree
 # ==============================================================================
 # The trunk is every clock net from the clock port down to the clock inputs of
-# the last gating level. A net is trunk when a clock gate input lies behind it
-# through buffers alone, and leaf otherwise.
+# the last gating level. A net is trunk when a clock gate input, or the clock
+# pin of a hardened slice with its root gate inside, lies behind it through
+# buffers alone, and leaf otherwise.
 
 proc clock_trunk_repeater {inst} {
   return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
@@ -45,6 +46,10 @@ proc clock_trunk_feeds_gate {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[clock_trunk_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set feeds 1
+      break
+    }
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
       set feeds 1
       break
     }

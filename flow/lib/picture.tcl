@@ -27,7 +27,11 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Wires of a routed block, with PICTURE_WIRES set.
 if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
   gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
 }
 
 # ------------------------------------------------------------------------------
