@@ -28,7 +28,7 @@ SLICE_RUN = taskset -c $(SLICE_CPUS) $(MAKE) --no-print-directory -C $(SLICE_WOR
 .PHONY: slice-synth slice-floorplan slice-gp slice-place slice-scan slice-cts \
         slice-grt slice-route slice-final slice-ci slice-check-floorplan \
         slice-check-cases slice-early slice-timing slice-congestion \
-        slice-stage-timing slice-clock slice-rules slice-signoff \
+        slice-stage-timing slice-clock slice-signoff \
         slice-picture slice-routed-picture slice-clean
 
 # ------------------------------------------------------------------------------
@@ -127,7 +127,7 @@ SLICE_STAGE_LOGS  = $(SLICE_WORK)/logs/asap7/amo_slice/base
 
 slice-stage-timing:
 	for mode in func shift; do for corner in slow fast; do \
-	  $(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/stage_timing.tcl \
+	  $(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/stage_timing.tcl CHECK_LEVEL=amo_slice \
 	    RUN_LOG_NAME_STEM=timing_$(SLICE_STAGE)_$${mode}_$${corner} CHECK_ODB=$(SLICE_STAGE_ODB) \
 	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PARASITICS=$(SLICE_PARASITICS) > /dev/null || exit 1; \
 	done; done
@@ -142,18 +142,13 @@ slice-clock:
 	cat $(SLICE_STAGE_LOGS)/clock_$(SLICE_STAGE)_*.log | grep '^CLOCK' | tee $(SLICE_REPORTS)/$(SLICE_STAGE)_clock.rpt; \
 	exit $$status
 
-slice-rules:
-	$(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/lib/rule_report.tcl \
-	  RUN_LOG_NAME_STEM=rules_$(SLICE_STAGE) CHECK_ODB=$(SLICE_STAGE_ODB) > /dev/null; \
-	  status=$$?; grep '^RULE' $(SLICE_STAGE_LOGS)/rules_$(SLICE_STAGE).log | tee $(SLICE_REPORTS)/$(SLICE_STAGE)_rules.rpt; \
-	  exit $$status
-
-# SLICE_SIGNOFF_ARGS=--record renews the slice's row of runs/signoff.csv.
+# SLICE_SIGNOFF_ARGS=--record renews the slice's row of runs/signoff.csv. The run
+# stays in build/signoff/amo_slice, where the top's check 'levels' reads it.
 SLICE_SIGNOFF_ARGS ?=
 
 slice-signoff:
 	cd $(FLOW_REPOSITORY) && taskset -c $(SLICE_CPUS) signoff run signoff/amo_slice.toml -j $(SLICE_THREADS) \
-	  $(SLICE_SIGNOFF_ARGS) --out $(SLICE_WORK)/signoff_full
+	  $(SLICE_SIGNOFF_ARGS)
 
 slice-picture:
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb PICTURE=$(SLICE_WORK)/amo_slice_placed.png \

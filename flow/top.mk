@@ -4,14 +4,14 @@
 AMO_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 TOP_WORK    ?= $(AMO_ROOT)/build/flow_top
-TOP_CPUS    ?= 8-11
-TOP_THREADS ?= 4
+TOP_CPUS    ?= 4-11
+TOP_THREADS ?= 8
 TOP_CONFIG  := $(AMO_ROOT)/flow/amo_top/config.mk
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/amo_top/base
 TOP_REPORTS  = $(TOP_WORK)/reports/asap7/amo_top/base
 TOP_LOGS     = $(TOP_WORK)/logs/asap7/amo_top/base
 
-SLICE_VIEW_STAGE ?= 3_place
+SLICE_VIEW_STAGE ?= 6_final
 SLICE_VIEW_ODB   ?= $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb
 SLICE_VIEWS      ?= $(TOP_WORK)/slice_views
 
@@ -51,7 +51,7 @@ $(SLICE_VIEWS)/outline.mk: $(SLICE_VIEWS)/amo_slice.lef $(AMO_ROOT)/flow/amo_top
 
 .PHONY: slice-abstract top-synth top-floorplan top-gp top-place top-cts top-grt top-route \
         top-final top-ci top-early top-early-placed top-timing top-congestion top-bumps \
-        top-stage-timing top-rules top-picture top-routed-picture top-signoff top-clean
+        top-stage-timing top-picture top-routed-picture top-signoff top-views top-clean
 
 slice-abstract: $(SLICE_VIEW_FILES)
 
@@ -136,27 +136,42 @@ TOP_PARASITICS  = $(if $(filter 3_% 4_%,$(TOP_STAGE)),placement,$(if $(filter 5_
 
 top-stage-timing:
 	for mode in func shift; do for corner in slow fast; do \
-	  $(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/stage_timing.tcl \
+	  $(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/lib/stage_timing.tcl CHECK_LEVEL=amo_top \
 	    RUN_LOG_NAME_STEM=timing_$(TOP_STAGE)_$${mode}_$${corner} CHECK_ODB=$(TOP_STAGE_ODB) \
 	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_PARASITICS=$(TOP_PARASITICS) > /dev/null || exit 1; \
 	done; done
 	cat $(TOP_LOGS)/timing_$(TOP_STAGE)_*.log | grep '^TIMING' | tee $(TOP_REPORTS)/$(TOP_STAGE)_timing.rpt
-
-top-rules:
-	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/lib/rule_report.tcl \
-	  RUN_LOG_NAME_STEM=rules_$(TOP_STAGE) CHECK_ODB=$(TOP_STAGE_ODB) > /dev/null; \
-	  status=$$?; grep '^RULE' $(TOP_LOGS)/rules_$(TOP_STAGE).log | tee $(TOP_REPORTS)/$(TOP_STAGE)_rules.rpt; \
-	  exit $$status
 
 top-routed-picture:
 	CHECK_ODB=$(TOP_RESULTS)/6_final.odb PICTURE=$(TOP_WORK)/amo_top_routed.png PICTURE_WIRES=1 \
 	  QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) \
 	  openroad -gui -no_splash $(AMO_ROOT)/flow/lib/picture.tcl > $(TOP_WORK)/routed_picture.log 2>&1
 
-# The check 'levels' reads the slice's own whole run on the same GDS and RTL.
+# The check 'levels' reads the slice's own whole run on the same GDS and RTL,
+# from build/signoff/amo_slice. TOP_SIGNOFF_ARGS=--record renews the top's row.
+TOP_SIGNOFF_ARGS ?=
 top-signoff:
 	cd $(AMO_ROOT) && taskset -c $(TOP_CPUS) signoff run signoff/amo_top.toml -j $(TOP_THREADS) \
-	  --out $(TOP_WORK)/signoff_full
+	  $(TOP_SIGNOFF_ARGS)
+
+# ------------------------------------------------------------------------------
+# Views of the routed top
+# ------------------------------------------------------------------------------
+# One view a session, as for the slice.
+TOP_VIEWS      ?= $(TOP_WORK)/top_views
+TOP_FINAL_ODB   = $(TOP_RESULTS)/6_final.odb
+TOP_VIEW_FILES  = $(TOP_VIEWS)/amo_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/amo_top_$(corner).lib)
+
+$(TOP_VIEWS)/amo_top.lef: $(TOP_FINAL_ODB) $(AMO_ROOT)/flow/amo_top/top_views.tcl
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/top_views.tcl RUN_LOG_NAME_STEM=top_views_lef \
+	  TOP_VIEW=lef TOP_ODB=$(TOP_FINAL_ODB) TOP_VIEWS=$(TOP_VIEWS)
+
+$(TOP_VIEWS)/amo_top_%.lib: $(TOP_FINAL_ODB) $(AMO_ROOT)/flow/amo_top/top_views.tcl \
+                            $(AMO_ROOT)/flow/amo_top/top_views.sdc
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/top_views.tcl RUN_LOG_NAME_STEM=top_views_$* \
+	  TOP_VIEW=$* TOP_ODB=$(TOP_FINAL_ODB) TOP_VIEWS=$(TOP_VIEWS)
+
+top-views: $(TOP_VIEW_FILES)
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects $(SLICE_VIEWS)

@@ -218,6 +218,18 @@ if {![llength $trunk_nets]} {
   }
 }
 
+# Double spacing comes from the flow's non-default rule on each trunk net.
+set without_rule {}
+foreach net $trunk_nets {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "CLOCK_TRUNK"} {
+    lappend without_rule [$net getName]
+  }
+}
+check rules/$level/trunk_spacing [expr {[llength $trunk_nets] > 0 && ![llength $without_rule]}] \
+  [string trim "[llength $without_rule] of [llength $trunk_nets] trunk nets without CLOCK_TRUNK [lrange $without_rule 0 4]"] \
+  "double spacing on every trunk net"
+
 # ------------------------------------------------------------------------------
 # Padding: a free site on each side of flops and five-pin cells
 # ------------------------------------------------------------------------------

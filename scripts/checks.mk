@@ -160,9 +160,9 @@ check-clock-tree: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
 # Idle over full-load power, from sign-off's own power check
 # ------------------------------------------------------------------------------
 check-power-ratio:
-	@cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/power_ratio.py \
+	@set -o pipefail; mkdir -p $(CHECK_WORK); cd $(CHECK_ROOT) && $(CHECK_PYTHON) scripts/power_ratio.py \
 	  --slice-odb $(SLICE_FINAL_ODB) --top-odb $(TOP_FINAL_ODB) \
-	  --jobs $(CHECK_THREADS) --work $(CHECK_WORK)/power
+	  --jobs $(CHECK_THREADS) --work $(CHECK_WORK)/power | tee $(CHECK_WORK)/power_ratio.log
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of each level's final netlist

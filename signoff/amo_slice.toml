@@ -2,6 +2,13 @@
 include = "signoff/amo_slice.limits.toml"
 design = "designs/amo_slice.json"
 
+# The run whose activity gives power. The project's idle-power check switches
+# it to the idle run with -D.
+[vars]
+power_run = "test=workload,seed=1"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [files]
 synth = "build/flow_slice/results/asap7/amo_slice/base/1_2_yosys.v"
 odb = "build/flow_slice/results/asap7/amo_slice/base/6_final.odb"
@@ -65,6 +72,6 @@ top_supply_layer = "M6"
 # Power is taken over the sustained workload's measured window, and the
 # supply pins on the M6 straps feed the grid.
 [power]
-workload = "test=workload,seed=1"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -2,6 +2,13 @@
 include = "signoff/amo_top.limits.toml"
 design = "design.json"
 
+# The run whose activity gives power. The project's idle-power check switches
+# it to the idle run with -D.
+[vars]
+power_run = "test=workload,seed=1"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
 [files]
 synth = "build/flow_top/results/asap7/amo_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/amo_top/base/6_final.odb"
@@ -52,9 +59,13 @@ reason = "scan flip-flops replace the plain ones after synthesis and the top's t
 [routing]
 top_supply_layer = "M9"
 
-# Each bump site is its pad area on the M9 straps, three points along every
-# strap of its rail under a 16 um pad, as printed by 'make top-bumps'.
+# Power is taken over the sustained workload's measured window. Each bump site
+# is its pad area on the M9 straps, three points along every strap of its rail
+# under a 16 um pad, as printed by 'make top-bumps'.
 [power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 # VDD: 55 bumps, 50 um apart
 sources.VDD = [
   ["M9", 15.080, 3.270], ["M9", 15.080, 9.270], ["M9", 15.080, 15.270], ["M9", 7.080, 3.270], ["M9", 7.080, 9.270], ["M9", 7.080, 15.270],

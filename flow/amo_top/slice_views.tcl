@@ -12,13 +12,9 @@ file mkdir $out
 # ------------------------------------------------------------------------------
 # Libraries of one corner
 # ------------------------------------------------------------------------------
-set corner_libs [dict create \
-  slow    $::env(WC_NLDM_LIB_FILES) \
-  typical $::env(TC_NLDM_LIB_FILES) \
-  fast    $::env(BC_NLDM_LIB_FILES)]
-
+source [file join $::env(FLOW_LIB) corner_libraries.tcl]
 if {$view ne "lef"} {
-  foreach lib [dict get $corner_libs $view] {
+  foreach lib [corner_libraries $view] {
     read_liberty $lib
   }
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
