@@ -137,48 +137,70 @@ utl::info FLW 1093 "clock: slice trunk from [$entry getName] through [$slice_roo
 # ------------------------------------------------------------------------------
 # Top tree and cfg_clk delayed to the slices
 # ------------------------------------------------------------------------------
-# The slices' registers arrive at their pin's time plus the latency inside
-# the slice, which the slow view gives as its clock tree path range. The
-# top's registers, and those of cfg_clk, are brought to the middle of that
-# range by a chain of buffers at the root of their tree. Buffers of the
-# tree's own type scale alike across corners.
-proc view_clock_latency {} {
+# The slices' flip-flops arrive at their pin's time plus the latency inside the
+# slice. The slow view gives the latest of them as its maximum clock tree
+# path, and they spread about 50 ps below it (45.6 ps of skew in run S4), so
+# the top's flip-flops are brought to 25 ps under it. First each gate's
+# branch is delayed to the latest branch of its clock, then each clock's root
+# to that target. Buffers of the tree's own type scale alike across corners.
+set slice_spread 50.0
+set stage_delay  24.0
+
+proc view_latest_latency {} {
   set handle [open $::env(SLICE_VIEWS)/amo_slice_slow.lib]
   set text [read $handle]
   close $handle
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 1094 "clock: no $kind in the slow slice view"
-    }
-    lappend values $value
+  if {![regexp "timing_type : max_clock_tree_path;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+    utl::error FLW 1094 "clock: no max_clock_tree_path in the slow slice view"
   }
-  return $values
+  return $value
+}
+
+# The clock gate above a tree pin, through buffers alone, or "".
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# {gate arrivals} of a clock's flip-flops, SRAMs and slices left out.
+proc gate_arrivals {clock} {
+  set groups {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory] ||
+        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    dict lappend groups [clock_gate_of [sta::sta_to_db_pin $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 proc mean_register_arrival {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-    if {[get_property $cell is_memory] || [get_name $cell] eq "amo_slice"} {
-      continue
-    }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
+  return [mean [concat {*}[dict values [gate_arrivals $clock]]]]
 }
 
-proc delay_root {net_name stages prefix} {
-  set block [ord::get_db_block]
-  set net   [$block findNet $net_name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "slice_clock_root"} {
-      lappend loads $iterm
-    }
-  }
+# Moves the loads behind a chain of buffers placed at the first load.
+proc delay_chain {net loads stages prefix} {
   lassign [[lindex $loads 0] getAvgXY] found chain_x chain_y
   set previous $net
   for {set stage 0} {$stage < $stages} {incr stage} {
@@ -192,27 +214,61 @@ proc delay_root {net_name stages prefix} {
     $iterm disconnect
     $iterm connect $previous
   }
+}
+
+proc settle_placement {} {
   global_connect
   detailed_placement
   estimate_parasitics -placement
 }
 
-lassign [view_clock_latency] slice_earliest slice_latest
+# Gate branches
+set index 0
+foreach clock {core_clk cfg_clk} {
+  set means {}
+  dict for {gate times} [gate_arrivals $clock] {
+    if {$gate ne ""} {
+      dict set means $gate [mean $times]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {gate value} $means {
+    set stages [expr {int(round(($latest - $value) / $stage_delay))}]
+    if {$stages <= 0} {
+      continue
+    }
+    set net   [[$gate findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not [$net getITerms] [$gate findITerm GCLK]]
+    delay_chain $net $loads $stages gate_balance_$index
+    incr index
+    incr added $stages
+  }
+  settle_placement
+  utl::info FLW 1095 "clock: $clock gate branches from [format %.1f [tcl::mathfunc::min {*}[dict values $means]]]\
+    to [format %.1f $latest] ps, $added buffers after [llength [dict keys $means]] gates"
+}
+
+# Roots
 set pin_arrival 0.0
 foreach clock_pin $::slice_clock_pins {
   set pin_arrival [expr {$pin_arrival + [get_property [get_pins [[$clock_pin getInst] getName]/core_clk] arrival_max_rise]}]
 }
-set target [expr {$pin_arrival / $count + ($slice_earliest + $slice_latest) / 2.0}]
+set target [expr {$pin_arrival / $count + [view_latest_latency] - $slice_spread / 2.0}]
 
-set stage_delay 24.0
 foreach {clock net_name prefix} {core_clk core_clock_entry_net core_clk_balance cfg_clk "" cfg_clk_balance} {
-  if {$net_name eq ""} {
-    set net_name [[[$block findBTerm $clock] getNet] getName]
-  }
+  set net [expr {$net_name eq "" ? [[$block findBTerm $clock] getNet] : [$block findNet $net_name]}]
   set before [mean_register_arrival $clock]
   set stages [expr {int(round(($target - $before) / $stage_delay))}]
   if {$stages > 0} {
-    delay_root $net_name $stages $prefix
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "slice_clock_root"} {
+        lappend loads $iterm
+      }
+    }
+    delay_chain $net $loads $stages $prefix
+    settle_placement
   }
   utl::info FLW 1086 "clock: $clock registers at [format %.1f $before] ps, target [format %.1f $target] ps,\
     $stages balance buffers, now [format %.1f [mean_register_arrival $clock]] ps"

@@ -103,6 +103,11 @@ export POST_RESIZE_TCL       = $(FLOW_LIB)/supplies.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_LIB)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
+# Sign-off's extraction read up to 14% more slew at SS than the flow's
+# estimate on long nets (a slice scan output to its south port, 366 ps against
+# the 320 ps limit), so repair aims below the limit.
+export SLEW_MARGIN = 20
+
 # Padding is held only in the session, so every later legalization sets it
 # (clock_pre.tcl and route.tcl source padding.tcl).
 
@@ -118,8 +123,12 @@ export TOP_HOLD_MARGIN  = 10
 # The tree gets no rule of its own. The trunk rule is assigned before global
 # routing, once repair has finished with the clock nets. The slices are macro
 # sinks, balanced by the clock tree path delays of their views.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+# Clusters are held to 50 um, because a dispatch register in front of an east
+# slice otherwise shared a leaf with its gate's registers in the strip, 180 um
+# away, and reached 204 ps of clock slew at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets \
+  -apply_ndr none -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L
 
 export LAYER_PARASITICS_FILE  = $(FLOW_LIB)/wire_rc.tcl
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_pre.tcl
