@@ -9,8 +9,6 @@ set corner  [check_env CHECK_CORNER]
 # Limits in ps
 set slice_skew       80.0
 set slice_insertion  600.0
-set block_skew       100.0
-set block_insertion  {core_clk 600.0 cfg_clk 700.0}
 
 set prefix clock_tree/$level/$corner
 set block  [check_load $prefix [check_env CHECK_ODB]]
@@ -108,11 +106,14 @@ proc port_arrival {clock} {
 }
 
 # SRAM clock pins are sinks of the tree but no flip-flops, so they stay out
-# of the limits and are only reported.
+# of the limits and are only reported. A slice's clock pin stays out too,
+# since its flip-flops are counted in the flat run.
 proc flip_flop_clock_pins {args} {
   set pins {}
   foreach pin [all_registers {*}$args -edge_triggered -clock_pins] {
-    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property [get_lib_cells -of_objects $cell] is_memory] &&
+        ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       lappend pins $pin
     }
   }
@@ -145,7 +146,6 @@ proc arrival {pin origin} {
 }
 
 set clocked 0
-set ranges {}
 foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
   set origin [port_arrival $clock]
   set low  ""
@@ -166,7 +166,6 @@ foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] 
     check $prefix/$clock false "$missing of [llength $pins] clock pins without an arrival" "every pin clocked"
     continue
   }
-  dict set ranges $clock [list $low $high [llength $pins]]
   puts "LATENCY $level $clock $corner $low $high [llength $pins]"
   if {$level eq "amo_slice"} {
     check $prefix/$clock/skew [expr {$high - $low <= $slice_skew}] \
@@ -180,55 +179,7 @@ set registers [llength [flip_flop_clock_pins]]
 check $prefix/clocked [expr {$registers > 0 && $clocked == $registers}] \
   "$clocked of $registers flip-flop clock pins on a clock" "every flip-flop clocked"
 
-# ------------------------------------------------------------------------------
-# Across the block: the top's flops and each slice's flops behind its pin
-# ------------------------------------------------------------------------------
-if {$level eq "amo_top"} {
-  set slice_log [check_file $prefix/slice [check_env CHECK_SLICE_LOG]]
-  set slice_range {}
-  set file [open $slice_log]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^LATENCY amo_slice core_clk (\S+) (\S+) (\S+) (\d+)} $line -> slice_corner low high count] &&
-        $slice_corner eq $corner} {
-      set slice_range [list $low $high $count]
-    }
-  }
-  close $file
-  if {![llength $slice_range]} {
-    check $prefix/slice false "no slice latency at $corner in $slice_log" "the slice's routed figures"
-    check_finish
-  }
-  lassign $slice_range slice_low slice_high
+# The block's skew and insertion, which need the slices' own flip-flops, come
+# from the flat run of check_flat_timing.tcl.
 
-  set origin [port_arrival core_clk]
-  set slices 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "amo_slice"} {
-      continue
-    }
-    set time [arrival [get_pins [$inst getName]/core_clk] $origin]
-    if {$time eq ""} {
-      check $prefix/[$inst getName] false "no arrival at its clock pin" "clocked by core_clk"
-      continue
-    }
-    incr slices
-    if {![dict exists $ranges core_clk]} {
-      dict set ranges core_clk [list [expr {$time + $slice_low}] [expr {$time + $slice_high}] 0]
-    }
-    lassign [dict get $ranges core_clk] low high count
-    dict set ranges core_clk [list [expr {min($low, $time + $slice_low)}] \
-                                   [expr {max($high, $time + $slice_high)}] $count]
-  }
-  check $prefix/slices [expr {$slices == 4}] "$slices slices with a clock arrival" "four slices"
-
-  dict for {clock range} $ranges {
-    lassign $range low high
-    set limit [dict get $block_insertion $clock]
-    check clock_tree/block/$corner/$clock/skew [expr {$high - $low <= $block_skew}] \
-      "[format %.1f [expr {$high - $low}]] ps[memory_clock_range $clock [port_arrival $clock]]" \
-      "at most $block_skew ps"
-    check clock_tree/block/$corner/$clock/insertion [expr {$high <= $limit}] \
-      "[format %.1f $high] ps, earliest [format %.1f $low] ps" "at most $limit ps"
-  }
-}
 check_finish

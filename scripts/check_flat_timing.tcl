@@ -66,48 +66,105 @@ set_propagated_clock [all_clocks]
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
+# Unannotated drivers count only where they drive a load. A partly annotated
+# driver is expected where its net crosses a slice edge, since each level's
+# SPEF holds its own side of such a net, and counts as a fault elsewhere.
 set bare {}
+set inner {}
 set section 0
+set driver ""
+proc slice_of {name} {
+  return [expr {[regexp {^(u_slice[0-9]+)/} $name -> slice] ? $slice : ""}]
+}
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {[string match Found* $name]} {
     incr section
     continue
   }
-  if {$name eq "" || $section != 1} {
+  if {$name eq ""} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin]} {
-    set net [get_nets -quiet -of_objects $pin]
-    set needed 2
-  } else {
-    set net [get_nets -quiet $name]
-    set needed 1
-  }
-  # A name that cannot be looked up again counts against the check.
-  if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] >= $needed} {
-    lappend bare $name
+  if {$section == 1 && ![string match "  *" $line]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+      set needed 2
+    } else {
+      set net [get_nets -quiet $name]
+      set needed 1
+    }
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] >= $needed} {
+      lappend bare $name
+    }
+  } elseif {$section == 2} {
+    if {![string match "  *" $line]} {
+      set driver $name
+    } elseif {[slice_of $driver] eq [slice_of $name] && $driver ni $inner} {
+      lappend inner $driver
+    }
   }
 }
 if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> unannotated partial]} {
-  check $prefix/parasitics [expr {![llength $bare] && $partial == 0}] \
-    [string trim "[llength $bare] loaded drivers without parasitics, $partial partly annotated [lrange $bare 0 4]"] \
-    "every loaded net annotated"
+  check $prefix/parasitics [expr {![llength $bare] && ![llength $inner]}] \
+    [string trim "[llength $bare] loaded drivers without parasitics, [llength $inner] of $partial partly annotated drivers with a gap inside one level [lrange [concat $bare $inner] 0 4]"] \
+    "every loaded net annotated, across slice edges by both levels' SPEF"
 } else {
   check $prefix/parasitics false "unread annotation report" "every loaded net annotated"
 }
 
-# ------------------------------------------------------------------------------
-# Worst slack
-# ------------------------------------------------------------------------------
-# The timer gives seconds.
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# ------------------------------------------------------------------------------
+# Clock skew and insertion across the block
+# ------------------------------------------------------------------------------
+# Every flip-flop of the top and of the four slices, timed from its clock
+# port. SRAM clock pins are sinks but no flip-flops.
+set block_skew      100.0
+set block_insertion {core_clk 600.0 cfg_clk 700.0}
+set all_low  ""
+set all_high ""
+foreach clock {core_clk cfg_clk} {
+  set source [lindex [get_property [get_clocks $clock] sources] 0]
+  set origin [get_property $source arrival_max_rise]
+  set low  ""
+  set high ""
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+      continue
+    }
+    set time [expr {$time - $origin}]
+    set low  [expr {$low eq "" ? $time : min($low, $time)}]
+    set high [expr {$high eq "" ? $time : max($high, $time)}]
+    incr count
+  }
+  if {!$count} {
+    check $prefix/$clock/skew false "no clocked flip-flop" "at most $block_skew ps"
+    continue
+  }
+  set all_low  [expr {$all_low eq "" ? $low : min($all_low, $low)}]
+  set all_high [expr {$all_high eq "" ? $high : max($all_high, $high)}]
+  set limit [dict get $block_insertion $clock]
+  check $prefix/$clock/skew [expr {$high - $low <= $block_skew}] \
+    "[format %.1f [expr {$high - $low}]] ps over $count flip-flops" "at most $block_skew ps"
+  check $prefix/$clock/insertion [expr {$high <= $limit}] \
+    "[format %.1f $high] ps, earliest [format %.1f $low] ps" "at most $limit ps"
+}
+if {$all_low ne ""} {
+  check $prefix/both_clocks/skew [expr {$all_high - $all_low <= $block_skew}] \
+    "[format %.1f [expr {$all_high - $all_low}]] ps between the earliest and the latest flip-flop of either clock" \
+    "at most $block_skew ps"
+}
 
 foreach {item slack} [list setup $setup hold $hold] {
   if {abs($slack) > 1e9} {

@@ -141,8 +141,7 @@ check-rules: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
 # ------------------------------------------------------------------------------
 # Clock tree, at the slow and the fast corner
 # ------------------------------------------------------------------------------
-# The block figures add each slice's own latencies to the top's arrival at
-# the slice clock pins, so each corner runs the slice first.
+# Each level alone. The block's figures come from the flat timing run.
 check-clock-tree: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
 	@failed=0; \
 	for corner in slow fast; do \
@@ -151,8 +150,7 @@ check-clock-tree: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
 	    CHECK_LEVEL=amo_slice CHECK_CORNER=$$corner CHECK_ODB=$(SLICE_ODB) CHECK_FUNC_SDC=$(SLICE_FUNC_SDC)) || failed=1; \
 	  $(call check_step,clock_tree/amo_top/$$corner,$(CHECK_WORK)/clock_tree_top_$$corner.log,$(CHECK_TOP_RUN) \
 	    RUN_SCRIPT=$(CHECK_SCRIPTS)/check_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$$corner \
-	    CHECK_LEVEL=amo_top CHECK_CORNER=$$corner CHECK_ODB=$(TOP_ODB) CHECK_FUNC_SDC=$(TOP_FUNC_SDC) \
-	    CHECK_SLICE_LOG=$(CHECK_WORK)/clock_tree_slice_$$corner.log) || failed=1; \
+	    CHECK_LEVEL=amo_top CHECK_CORNER=$$corner CHECK_ODB=$(TOP_ODB) CHECK_FUNC_SDC=$(TOP_FUNC_SDC)) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -226,6 +224,11 @@ check-cases: | $(CHECK_WORK)/slice $(CHECK_WORK)/top $(CHECK_WORK)/cases
 	$(call check_case,flat_timing/slow(/setup)?,$$cases/flat_timing.log,$(CHECK_TOP_RUN) \
 	  RUN_SCRIPT=$(CHECK_SCRIPTS)/check_flat_timing.tcl RUN_LOG_NAME_STEM=case_flat_timing \
 	  CHECK_CORNER=slow CHECK_FUNC_SDC=$(CHECK_CASES)/flat_timing/tight_clock.sdc CHECK_LEFS="$(SLICE_MACRO_LEFS)" \
+	  CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	  CHECK_TOP_SPEF=$(TOP_FINAL_SPEF) CHECK_SLICE_SPEF=$(SLICE_FINAL_SPEF)) || failed=1; \
+	$(call check_case,flat_timing/slow/core_clk/skew,$$cases/flat_timing_skew.log,$(CHECK_TOP_RUN) \
+	  RUN_SCRIPT=$(CHECK_SCRIPTS)/check_flat_timing.tcl RUN_LOG_NAME_STEM=case_flat_timing_skew \
+	  CHECK_CORNER=slow CHECK_FUNC_SDC=$(CHECK_CASES)/flat_timing/late_slices.sdc CHECK_LEFS="$(SLICE_MACRO_LEFS)" \
 	  CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
 	  CHECK_TOP_SPEF=$(TOP_FINAL_SPEF) CHECK_SLICE_SPEF=$(SLICE_FINAL_SPEF)) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "CHECK CASES FAIL"; exit 1; fi; \

@@ -44,7 +44,8 @@ def power_figures(out):
     if not check:
         return None, f"no power check in {path}"
     figures = dict(data.get("figures", {}))
-    figures.update(check.get("figures", {}))
+    for name, figure in check.get("figures", {}).items():
+        figures[name] = figure.get("value") if isinstance(figure, dict) else figure
     if "power_mw" not in figures or "macro_power_mw" not in figures:
         return None, f"no power_mw or macro_power_mw in {path} (power check {check.get('status')})"
     if check.get("status") != "pass":

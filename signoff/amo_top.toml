@@ -2,6 +2,10 @@
 include = "signoff/amo_top.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two in the NIC's clock controller and reaches
+# the block edge-aligned with it, so the two are timed as one synchronous pair.
+related_clocks = [["core_clk", "cfg_clk"]]
+
 # The run whose activity gives power. The project's idle-power check switches
 # it to the idle run with -D.
 [vars]
@@ -13,6 +17,19 @@ power_to = "workload_end_ns"
 synth = "build/flow_top/results/asap7/amo_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/amo_top/base/6_final.odb"
 gds = "build/flow_top/results/asap7/amo_top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within the word is not decoded"
 
 # ------------------------------------------------------------------------------
 # Macros
