@@ -68,9 +68,11 @@ report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 # Unannotated drivers count only where they drive a load. A partly annotated
 # driver is expected where its net crosses a slice edge, since each level's
-# SPEF holds its own side of such a net, and counts as a fault elsewhere.
+# SPEF holds its own side of such a net and the timer keeps one of them, and
+# counts as a fault where every gap lies in the driver's own level.
 set bare {}
 set inner {}
+set gaps {}
 set section 0
 set driver ""
 proc slice_of {name} {
@@ -100,9 +102,15 @@ foreach line [split $annotation "\n"] {
   } elseif {$section == 2} {
     if {![string match "  *" $line]} {
       set driver $name
-    } elseif {[slice_of $driver] eq [slice_of $name] && $driver ni $inner} {
-      lappend inner $driver
+      dict set gaps $driver {}
+    } else {
+      dict lappend gaps $driver [slice_of $name]
     }
+  }
+}
+dict for {name levels} $gaps {
+  if {[lsearch -exact -not $levels [slice_of $name]] < 0} {
+    lappend inner $name
   }
 }
 if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> unannotated partial]} {

@@ -65,6 +65,56 @@ detailed_placement
 utl::info FLW 1085 "clock: [llength $::sram_clock_pins] ROB SRAM clock pins on the register tree through BUFx12_ASAP7_75t_L"
 
 # ------------------------------------------------------------------------------
+# Far leaves
+# ------------------------------------------------------------------------------
+# A dispatch register in front of an east slice is clocked by its lane's gate
+# in the strip, and the tree builder gives it a leaf with the gate's other
+# registers 180 um away, which broke the clock slew limit. Flip-flops more
+# than 50 um from their leaf's driver get a buffer of their own beside them,
+# so the long net drives one buffer on the clock layers.
+estimate_parasitics -placement
+set far_reach [expr {50 * [$block getDbUnitsPerMicron]}]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+}
+set split 0
+dict for {net_name pins} $leaves {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach clock_pin $pins {
+    lassign [$clock_pin getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+      lappend far [get_pins [[$clock_pin getInst] getName]/CLK]
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $far 0]] -load_pins $far \
+    -location [list [expr {double($far_x) / [llength $far] / $dbu}] [expr {double($far_y) / [llength $far] / $dbu}]] \
+    -buffer_name far_leaf_buffer_$split -net_name far_leaf_$split
+  incr split
+}
+global_connect
+detailed_placement
+utl::info FLW 1096 "clock: $split far leaves given a buffer of their own"
+
+# ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
 # The port budgets count from the registers' mean clock arrival, which exists
