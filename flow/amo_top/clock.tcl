@@ -70,8 +70,8 @@ utl::info FLW 1085 "clock: [llength $::sram_clock_pins] ROB SRAM clock pins on t
 # A dispatch register in front of an east slice is clocked by its lane's gate
 # in the strip, and the tree builder gives it a leaf with the gate's other
 # registers 180 um away, which broke the clock slew limit. Flip-flops more
-# than 50 um from their leaf's driver get a buffer of their own beside them,
-# so the long net drives one buffer on the clock layers.
+# than 50 um from the median of their leaf's flip-flops get a buffer of their
+# own beside them, so the long net drives one buffer on the clock layers.
 estimate_parasitics -placement
 set far_reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set leaves {}
@@ -89,13 +89,21 @@ dict for {net_name pins} $leaves {
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach clock_pin $pins {
+    lassign [$clock_pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $pins] / 2}]
+  set median_x [lindex [lsort -integer $xs] $middle]
+  set median_y [lindex [lsort -integer $ys] $middle]
   set far {}
   set far_x 0
   set far_y 0
-  foreach clock_pin $pins {
-    lassign [$clock_pin getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+  foreach clock_pin $pins x $xs y $ys {
+    if {abs($x - $median_x) + abs($y - $median_y) > $far_reach} {
       lappend far [get_pins [[$clock_pin getInst] getName]/CLK]
       incr far_x $x
       incr far_y $y
@@ -105,7 +113,7 @@ dict for {net_name pins} $leaves {
     continue
   }
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $far 0]] -load_pins $far \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
     -location [list [expr {double($far_x) / [llength $far] / $dbu}] [expr {double($far_y) / [llength $far] / $dbu}]] \
     -buffer_name far_leaf_buffer_$split -net_name far_leaf_$split
   incr split
