@@ -71,7 +71,8 @@ utl::info FLW 1085 "clock: [llength $::sram_clock_pins] ROB SRAM clock pins on t
 # in the strip, and the tree builder gives it a leaf with the gate's other
 # registers 180 um away, which broke the clock slew limit. Flip-flops more
 # than 50 um from the median of their leaf's flip-flops get a buffer of their
-# own beside them, so the long net drives one buffer on the clock layers.
+# own beside them, fed from the net above the leaf driver, so that the long
+# net drives one buffer on the clock layers and the leaf stays short.
 estimate_parasitics -placement
 set far_reach [expr {50 * [$block getDbUnitsPerMicron]}]
 set leaves {}
@@ -104,7 +105,7 @@ dict for {net_name pins} $leaves {
   set far_y 0
   foreach clock_pin $pins x $xs y $ys {
     if {abs($x - $median_x) + abs($y - $median_y) > $far_reach} {
-      lappend far [get_pins [[$clock_pin getInst] getName]/CLK]
+      lappend far $clock_pin
       incr far_x $x
       incr far_y $y
     }
@@ -112,10 +113,15 @@ dict for {net_name pins} $leaves {
   if {![llength $far]} {
     continue
   }
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
-    -location [list [expr {double($far_x) / [llength $far] / $dbu}] [expr {double($far_y) / [llength $far] / $dbu}]] \
-    -buffer_name far_leaf_buffer_$split -net_name far_leaf_$split
+  set count [llength $far]
+  set inst [place_buffer far_leaf_buffer_$split [expr {$far_x / $count}] [expr {$far_y / $count}]]
+  set net  [clock_net far_leaf_$split]
+  [$inst findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$inst findITerm Y] connect $net
+  foreach clock_pin $far {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
   incr split
 }
 global_connect
