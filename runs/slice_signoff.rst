@@ -1,6 +1,6 @@
-================================
-Slice back end and sign-off (S3)
-================================
+=======================================
+Slice back end and sign-off (S3 and S4)
+=======================================
 
 1. Run
 ======
@@ -62,9 +62,47 @@ insertion 390.6 ps at SS, and a scan shift through all six chains.
 
 .. image:: amo_slice_routed.png
 
-3. Not run
+3. Rebuild and passing run (S4)
+===============================
+
+The slice was built again from the flow of commit 2e97ec9 with the RTL of
+commit 7eac83a, whose slice logic is unchanged. The testbench of commit
+9f5602d switches the design's assertions off until the power-on reset has
+reached every register, so the gate-level runs of the top no longer judge the
+slice's RTL before its reset. The whole run on this database passes:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 909 s
+   PASS  drc          3 of 3 items passed, 934 s
+   PASS  mutants      2 of 2 items passed, 998 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS amo_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The figures that moved from run S3 are listed below.
+
+.. table:: Run S3 against run S4
+
+   ==========================  =========  =========
+   Figure                      S3         S4
+   ==========================  =========  =========
+   setup slack, func, SS       +28.0 ps   +26.4 ps
+   hold slack, func, FF        +4.6 ps    +6.0 ps
+   clock skew                  45.1 ps    45.6 ps
+   clock latency (mean, SS)    337.7 ps   338.5 ps
+   clock slew at TT            24.1 ps    25.0 ps
+   port skew                   18.5 ps    17.8 ps
+   utilization                 50.5%      50.8%
+   mutants, all and control    93.3%/90%  93.3%/90%
+   ==========================  =========  =========
+
+The rule report on S4 gives 88.0% of the 1,147.7 um of trunk on M5 and M6.
+132.7 um of the 137.8 um below M5 lies within one routing cell of one of the
+281 trunk pins, so the shortfall is pin access at the clock gates. The row
+stays in signoff/pending.
+
+4. Not run
 ==========
 
-The whole run was not repeated after commit 7eac83a. The SRAM Liberty is
-typical-only, so the timing of the macros is derated by 10% and is an
-estimate.
+The SRAM Liberty is typical-only, so the timing of the macros is derated by
+10% and is an estimate.
