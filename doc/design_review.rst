@@ -91,7 +91,8 @@ The findings are listed below with the test or run that covers each.
      - medium
      - Every register is at the same gating depth, with always-enabled gates
        where a group has no enable.
-     - ``scripts/check_clock_tree`` at every corner
+     - ``scripts/check_clock_tree`` in each slice and ``scripts/check_flat_timing``
+       across the block, at SS and FF
    * - R9
      - With 1% per slice and 2% at the top, a west-strip bump cell with a ROB
        SRAM dropped about 2.1% at the top alone.

@@ -7,10 +7,21 @@ Marshland-AMO integration notes
 
 Marshland-AMO is the remote atomic bitmap-update unit of the NIC. It is
 delivered as one hard block, ``amo_top``, which contains four hardened slices
-(``amo_slice``) and 18 SRAM macros. Each NIC carries two instances. The block
-is near 275 by 250 um and its outline is fixed at RTL freeze from the first
-routed areas. The outline, area and power figures are recorded in the run
-table in runs/.
+(``amo_slice``) and 18 SRAM macros. Each NIC carries two instances. The
+outline is fixed at RTL freeze from the first routed areas, which are listed
+below from the routed slice of run S4 and the routed top of run T5.
+
+.. table:: Routed areas
+
+   ==============  ===================  ===========  ===================  ===========
+   Level           Die                  Die area     Core                 Core area
+   ==============  ===================  ===========  ===================  ===========
+   ``amo_slice``   114.72 x 114.72 um   13,160 um2   112.54 x 112.32 um   12,640 um2
+   ``amo_top``     268.76 x 243.54 um   65,453 um2   266.60 x 241.38 um   64,351 um2
+   ==============  ===================  ===========  ===================  ===========
+
+The top's core holds the four slices, whose outlines are counted as macro
+area there. The power figures are recorded in the run table in runs/.
 
 The pins and registers are given in the Marshland-AMO port and register
 guide. These notes give what the chip must provide around the block.
@@ -125,8 +136,8 @@ fakeregfile_128x64.
 One M6 track in four over each slice is reserved for the NIC's own routing,
 as a band of 8 tracks in every 32. At the 64 nm M6 pitch a band is 0.512 um
 wide in every 2.048 um. The block draws no signal wire on these tracks, and
-the slice abstracts and the block's LEF abstract show them free. Tracks over
-the west strip and the channels are not reserved.
+the slice abstracts show them free. The block's own LEF abstract does not yet
+(section 9). Tracks over the west strip and the channels are not reserved.
 
 8. Test
 =======
@@ -154,7 +165,11 @@ stitched. Only functional mode and scan shift are timed.
 9. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout.
+``make handoff`` gathers the views below into build/handoff, one folder for
+each level, after ``make signoff`` or after the routed builds of both levels.
+The Liberty views are written one corner a session at SS, TT and FF, with no
+driving cell on the clock ports, so that the chip's own drivers are not
+counted twice.
 
 .. table:: Hand-off views
 
@@ -168,6 +183,10 @@ The Makefile builds the views below from a clean checkout.
    SPEF                the extracted parasitics of each level
    SDC                 the constraints of each mode, ``func`` and ``shift``
    ==================  ==================================================================
+
+The top's LEF abstract covers M6 whole, so it does not yet show the reserved
+M6 bands over the slices as open. Until it does, the chip's own routing over
+the block takes the band positions from section 7, not from the abstract.
 
 The rule report and the idle and full-load power report of the same build are
 handed over with the views. Until the block is signed off, each open item

@@ -737,3 +737,10 @@ skew, insertion delay, the SLVT share, clock-gated flip-flops, idle over
 full-load power, the rule report, scan shift through every chain, flat timing
 across the hierarchy and the four-state reset simulation. Their figures are
 recorded in the run table in runs/.
+
+Skew and insertion delay within a slice come from the routed slice alone.
+Across the block they come from the flat run, which links both levels'
+netlists, reads each slice's SPEF at its instance and times every flip-flop
+of the top and the four slices from its clock port. Nets that cross a slice
+edge are only partly annotated in that run, since each level's SPEF holds its
+own side of them, so their wire delays there are estimates.
