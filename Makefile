@@ -29,11 +29,11 @@ ci-flow:
 	$(MAKE) -j 1 slice-ci early-slice-gp early-top
 
 bench-top:
-	signoff run signoff/amo_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/amo_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_top_function
 
 bench-slice:
-	signoff run signoff/amo_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/amo_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci_slice_function
 
 early-slice-gp: slice-gp

@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff` at both levels,
+It runs the lock, design, bench, coverage and mutant checks of `signoff` at both levels,
 the slice through global placement with its floorplan and supply checks, and
 `signoff --early` on the placed slice and on the top's synthesized netlist.
 
