@@ -85,9 +85,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock, design, bench, coverage and mutant checks of `signoff` at both levels,
-the slice through global placement with its floorplan and supply checks, and
-`signoff --early` on the placed slice and on the top's synthesized netlist.
+It runs the lock, design, bench, coverage and mutant checks of `signoff` at
+both levels, the slice through global placement with its floorplan and supply
+checks, and `signoff --early` on the placed slice and on the top's
+synthesized netlist.
 
 `make signoff` builds both levels from the sources to GDS, the top on the
 routed slice's views, runs `signoff` on each level and the project's own
