@@ -136,8 +136,8 @@ fakeregfile_128x64.
 One M6 track in four over each slice is reserved for the NIC's own routing,
 as a band of 8 tracks in every 32. At the 64 nm M6 pitch a band is 0.512 um
 wide in every 2.048 um. The block draws no signal wire on these tracks, and
-the slice abstracts show them free. The block's own LEF abstract does not yet
-(section 9). Tracks over the west strip and the channels are not reserved.
+the slice abstracts and the block's LEF abstract show them free. Tracks over
+the west strip and the channels are not reserved.
 
 8. Test
 =======
@@ -183,10 +183,6 @@ counted twice.
    SPEF                the extracted parasitics of each level
    SDC                 the constraints of each mode, ``func`` and ``shift``
    ==================  ==================================================================
-
-The top's LEF abstract covers M6 whole, so it does not yet show the reserved
-M6 bands over the slices as open. Until it does, the chip's own routing over
-the block takes the band positions from section 7, not from the abstract.
 
 The rule report and the idle and full-load power report of the same build are
 handed over with the views. Until the block is signed off, each open item

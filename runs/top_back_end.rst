@@ -210,8 +210,6 @@ The trunk share stays below 95% at both levels. The top's trunk is 48 nets
 and 1,468 um, and its 111 um off M6 and M7 are the drops to the pins of the
 clock gates, the tree buffers and the slices' M5 clock pins. Hold at FF is
 thin, +1.0 ps in sign-off and +3.0 ps in the flat run, and the worst clock
-slew at TT is 59.3 ps against 60 ps. The top's LEF abstract obstructs M6
-whole, so the NIC's reserved bands over the slices are not open in the top's
-hand-off view. The slice views come from the routed slice one corner a
-session, and the SRAM models are typical-only, so the top's timing is an
-estimate.
+slew at TT is 59.3 ps against 60 ps. The slice views come from the routed
+slice one corner a session, and the SRAM models are typical-only, so the
+top's timing is an estimate.

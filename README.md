@@ -68,8 +68,6 @@ Open:
   It stands in signoff/pending, so the design is not signed off as a whole.
 - Hold at FF is thin at the top (+1.0 ps in sign-off, +3.0 ps flat), and the
   top's clock slew at TT is 59.3 ps against 60 ps.
-- The top's LEF abstract obstructs M6 whole, so the NIC's reserved M6 bands
-  over the slices are not yet open in the top's hand-off view.
 - `make signoff` has not been run whole from a clean checkout.
 
 ## Tools
