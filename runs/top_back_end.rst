@@ -91,10 +91,11 @@ The causes and fixes were these:
 - One dispatch register in front of an east slice shared a leaf with its
   gate's registers in the strip, 180 um away. Leaves are now clustered within
   50 um.
-- The top's gated branches ran from 396 to 490 ps after the tree. Each gate's
-  branch is now delayed after the gate to the latest branch of its clock, and
-  the roots to 25 ps under the slices' latest flip-flop. At the tree stage
-  the spread fell from 94 to 40 ps.
+- The top's gated branches ran from 396 to 490 ps after the tree. The tree
+  builder's -balance_levels gave the same arrivals to the picosecond. Each
+  gate's branch is now delayed after the gate to the latest branch of its
+  clock, and the roots to 25 ps under the slices' latest flip-flop. At the
+  tree stage the spread fell from 94 to 40 ps.
 
 3. Balanced top (T5)
 ====================
