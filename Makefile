@@ -65,7 +65,7 @@ signoff:
 # Hand-off views
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of each
-# level, with the rule reports, in build/handoff.
+# level, with the rule and power reports, in build/handoff.
 HANDOFF = $(BUILD)/handoff
 
 handoff: slice-abstract top-views

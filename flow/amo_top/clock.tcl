@@ -5,17 +5,23 @@
 # ------------------------------------------------------------------------------
 # Tree cells
 # ------------------------------------------------------------------------------
-# Every buffer added here is of the tree's own type.
-proc place_buffer {name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+# Every buffer added here is of the tree's own type. It is placed at x y,
+# driven from the input net, and the loads move onto its new output net.
+source [file join $::env(FLOW_LIB) clock_trunk.tcl]
+
+proc clock_buffer {name net_name x y input loads} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
   return $net
 }
 
@@ -53,11 +59,8 @@ foreach entry $::sram_clock_pins {
   set tree_net [$best getNet]
 
   lassign [[$best getInst] getLocation] gate_x gate_y
-  set inst [place_buffer sram_clock_buffer_$index [expr {($gate_x + $pin_x) / 2}] [expr {($gate_y + $pin_y) / 2}]]
-  set buffered [clock_net sram_clock_$index]
-  [$inst findITerm A] connect $tree_net
-  [$inst findITerm Y] connect $buffered
-  $clock_pin connect $buffered
+  clock_buffer sram_clock_buffer_$index sram_clock_$index [expr {($gate_x + $pin_x) / 2}] \
+    [expr {($gate_y + $pin_y) / 2}] $tree_net [list $clock_pin]
   incr index
 }
 global_connect
@@ -114,14 +117,8 @@ dict for {net_name pins} $leaves {
     continue
   }
   set count [llength $far]
-  set inst [place_buffer far_leaf_buffer_$split [expr {$far_x / $count}] [expr {$far_y / $count}]]
-  set net  [clock_net far_leaf_$split]
-  [$inst findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  [$inst findITerm Y] connect $net
-  foreach clock_pin $far {
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
+  clock_buffer far_leaf_buffer_$split far_leaf_$split [expr {$far_x / $count}] [expr {$far_y / $count}] \
+    [[[$driver getInst] findITerm A] getNet] $far
   incr split
 }
 global_connect
@@ -155,14 +152,8 @@ report_tns -digits 1
 set port_net  [[$block findBTerm core_clk] getNet]
 set top_loads [$port_net getITerms]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set entry [place_buffer core_clock_entry [expr {[$port_box xMax] + 2000}] [$port_box yMin]]
-set entry_net [clock_net core_clock_entry_net]
-[$entry findITerm A] connect $port_net
-[$entry findITerm Y] connect $entry_net
-foreach iterm $top_loads {
-  $iterm disconnect
-  $iterm connect $entry_net
-}
+set entry_net [clock_buffer core_clock_entry core_clock_entry_net [expr {[$port_box xMax] + 2000}] \
+  [$port_box yMin] $port_net $top_loads]
 
 set pin_x 0
 set pin_y 0
@@ -174,10 +165,7 @@ foreach clock_pin $::slice_clock_pins {
 set count    [llength $::slice_clock_pins]
 set center_x [expr {$pin_x / $count}]
 set center_y [expr {$pin_y / $count}]
-set slice_root [place_buffer slice_clock_root $center_x $center_y]
-set slice_net  [clock_net slice_clock]
-[$slice_root findITerm A] connect $entry_net
-[$slice_root findITerm Y] connect $slice_net
+set slice_net [clock_buffer slice_clock_root slice_clock $center_x $center_y $entry_net {}]
 
 # Each slice pin gets a driver in the channel beside it. The global router
 # takes a net that reaches a slice clock pin for a leaf and gives it the
@@ -186,17 +174,14 @@ set slice_net  [clock_net slice_clock]
 set index 0
 foreach clock_pin $::slice_clock_pins {
   lassign [$clock_pin getAvgXY] found x y
-  set driver  [place_buffer slice_clock_driver_$index $x [expr {($y + $center_y) / 2}]]
-  set pin_net [clock_net slice_clock_$index]
-  [$driver findITerm A] connect $slice_net
-  [$driver findITerm Y] connect $pin_net
-  $clock_pin connect $pin_net
+  clock_buffer slice_clock_driver_$index slice_clock_$index $x [expr {($y + $center_y) / 2}] \
+    $slice_net [list $clock_pin]
   incr index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 1093 "clock: slice trunk from [$entry getName] through [$slice_root getName] to $count slice clock pins"
+utl::info FLW 1093 "clock: slice trunk from core_clock_entry through slice_clock_root to $count slice clock pins"
 
 # ------------------------------------------------------------------------------
 # Top tree and cfg_clk delayed to the slices
@@ -229,11 +214,10 @@ proc clock_gate_of {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^ICG} $master]} {
+    if {[clock_trunk_gate $inst]} {
       return $inst
     }
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+    if {![clock_trunk_repeater $inst]} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
@@ -268,11 +252,7 @@ proc delay_chain {net loads stages prefix} {
   lassign [[lindex $loads 0] getAvgXY] found chain_x chain_y
   set previous $net
   for {set stage 0} {$stage < $stages} {incr stage} {
-    set inst [place_buffer ${prefix}_$stage $chain_x $chain_y]
-    set next [clock_net ${prefix}_net_$stage]
-    [$inst findITerm A] connect $previous
-    [$inst findITerm Y] connect $next
-    set previous $next
+    set previous [clock_buffer ${prefix}_$stage ${prefix}_net_$stage $chain_x $chain_y $previous {}]
   }
   foreach iterm $loads {
     $iterm disconnect
