@@ -105,10 +105,10 @@ top-early-placed: top-place
 # Sign-off's view of the placed top: each mode's committed SDC with its case
 # analysis, placement parasitics, ideal clocks.
 top-timing: top-place
-	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/timing_report.tcl RUN_LOG_NAME_STEM=timing_func \
-	  CHECK_ODB=$(TOP_PLACED) CHECK_MODE=func
-	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/timing_report.tcl RUN_LOG_NAME_STEM=timing_shift \
-	  CHECK_ODB=$(TOP_PLACED) CHECK_MODE=shift
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/lib/timing_report.tcl RUN_LOG_NAME_STEM=timing_func \
+	  CHECK_ODB=$(TOP_PLACED) CHECK_LEVEL=amo_top CHECK_MODE=func
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/lib/timing_report.tcl RUN_LOG_NAME_STEM=timing_shift \
+	  CHECK_ODB=$(TOP_PLACED) CHECK_LEVEL=amo_top CHECK_MODE=shift
 	@grep -h '^TIMING' $(TOP_LOGS)/timing_func.log $(TOP_LOGS)/timing_shift.log
 
 top-congestion: top-place

@@ -107,21 +107,12 @@ utl::info FLW 1096 "clock: $split far leaves given a buffer of their own"
 # ------------------------------------------------------------------------------
 # Constraints on the built tree
 # ------------------------------------------------------------------------------
-# The port budgets count from the registers' mean clock arrival, which exists
-# only now. SDC_FILE is no longer set in this stage, so the path comes under
-# a name of its own.
-source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FUNC_SDC)
-set_propagated_clock [all_clocks]
+# SDC_FILE is no longer set in this stage, so the path comes under a name of
+# its own.
+source [file join $::env(FLOW_LIB) built_tree.tcl]
+read_built_tree_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
-
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency -include_internal_latency
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_built_tree
 
 # ------------------------------------------------------------------------------
 # Slice trunk

@@ -26,9 +26,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # LEF abstract
 # ------------------------------------------------------------------------------
-# write_abstract_lef covers every used layer whole. The M6 obstruction is
-# then replaced by strips between the reserved bands, so the bands stay open
-# in the view, and every other layer is covered to the full outline.
+# The M6 obstruction is cut open at the reserved bands, which cross the
+# slice from edge to edge.
 if {$view eq "lef"} {
   source [file join $::env(FLOW_LIB) reserved_band.tcl]
 
@@ -37,46 +36,16 @@ if {$view eq "lef"} {
   set width  [expr {double([$die dx]) / $dbu}]
   set height [expr {double([$die dy]) / $dbu}]
 
-  set raw $out/amo_slice.raw.lef
-  write_abstract_lef -bloat_occupied_layers $raw
-  set handle [open $raw]
-  set text [read $handle]
-  close $handle
-
-  set start [string first "\n  OBS" $text]
-  set stop  [string first "\n  END\nEND amo_slice" $text]
-  if {$start < 0 || $stop < 0} {
-    utl::error FLW 1051 "slice views: no OBS section in $raw"
-  }
-  set section [string range $text $start $stop]
-  set layers  [lmap {match name} [regexp -all -inline {LAYER (\S+) ;} $section] {set name}]
-  if {"M6" ni $layers} {
-    utl::error FLW 1052 "slice views: the abstract has no M6 obstruction to open"
-  }
-
-  set obstruction "\n  OBS"
-  foreach name $layers {
-    append obstruction "\n    LAYER $name ;"
-    if {$name ne "M6"} {
-      append obstruction [format "\n     RECT  0 0 %.3f %.3f ;" $width $height]
-      continue
-    }
-    set reach 0.0
-    foreach span [reserved_band_spans] {
-      lassign $span low high
-      set low  [expr {double($low) / $dbu}]
-      set high [expr {double($high) / $dbu}]
-      append obstruction [format "\n     RECT  0 %.3f %.3f %.3f ;" $reach $width $low]
-      set reach $high
-    }
-    append obstruction [format "\n     RECT  0 %.3f %.3f %.3f ;" $reach $width $height]
+  set bands {}
+  foreach span [reserved_band_spans] {
+    lassign $span low high
+    lappend bands [list 0 [expr {double($low) / $dbu}] $width [expr {double($high) / $dbu}]]
   }
 
   set lef $out/amo_slice.lef
-  set handle [open $lef w]
-  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstruction[string range $text $stop end]"
-  close $handle
-  file delete $raw
+  write_abstract_lef -bloat_occupied_layers $out/amo_slice.raw.lef
+  reserved_band_abstract $out/amo_slice.raw.lef $lef amo_slice [list 0 0 $width $height] $bands
+  file delete $out/amo_slice.raw.lef
   utl::info FLW 1053 "slice views: $lef from $stage, [llength [reserved_band_spans]] M6 bands open"
   exit
 }

@@ -17,10 +17,8 @@ proc eco_load {odb spef sdc} {
     read_spef -corner $corner $spef
   }
 
-  source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  source [file join $::env(FLOW_LIB) built_tree.tcl]
+  read_built_tree_sdc $sdc
 
   source [file join $::env(FLOW_LIB) hold_cells.tcl]
   set_dont_use $::env(DONT_USE_CELLS)

@@ -74,3 +74,73 @@ proc reserved_band_free_pair {layer_name width spacing} {
   }
   return [list [format %.3f [expr {$start - $core_low}]] $period_um]
 }
+
+# ------------------------------------------------------------------------------
+# Abstract with open bands
+# ------------------------------------------------------------------------------
+# Rectangles that cover a box except for the openings, row by row between
+# the openings' edges. Boxes are {x_low y_low x_high y_high} in um.
+proc reserved_band_cover {box openings} {
+  lassign $box x_low y_low x_high y_high
+  set edges [list $y_low $y_high]
+  foreach opening $openings {
+    lappend edges [lindex $opening 1] [lindex $opening 3]
+  }
+  set edges [lsort -real -unique [lmap edge $edges {expr {min(max($edge, $y_low), $y_high)}}]]
+  set rects {}
+  foreach bottom [lrange $edges 0 end-1] top [lrange $edges 1 end] {
+    set open {}
+    foreach opening $openings {
+      lassign $opening open_x_low open_y_low open_x_high open_y_high
+      if {$open_y_low <= $bottom && $open_y_high >= $top} {
+        lappend open [list $open_x_low $open_x_high]
+      }
+    }
+    set reach $x_low
+    foreach span [lsort -real -index 0 $open] {
+      lassign $span start stop
+      if {$start > $reach} {
+        lappend rects [list $reach $bottom $start $top]
+      }
+      set reach [expr {max($reach, $stop)}]
+    }
+    if {$reach < $x_high} {
+      lappend rects [list $reach $bottom $x_high $top]
+    }
+  }
+  return $rects
+}
+
+# Rewrites the obstructions of an abstract from write_abstract_lef: every
+# obstructed layer is covered to the outline, and the band layer is left open
+# at the openings, so the NIC can route over the block there.
+proc reserved_band_abstract {raw lef macro outline openings} {
+  lassign [reserved_band_settings] band_layer
+  set handle [open $raw]
+  set text [read $handle]
+  close $handle
+
+  set start [string first "\n  OBS" $text]
+  set stop  [string first "\n  END\nEND $macro" $text]
+  if {$start < 0 || $stop < 0} {
+    utl::error FLW 1051 "views: no OBS section in $raw"
+  }
+  set section [string range $text $start $stop]
+  set layers  [lmap {match name} [regexp -all -inline {LAYER (\S+) ;} $section] {set name}]
+  if {$band_layer ni $layers} {
+    utl::error FLW 1052 "views: the abstract has no $band_layer obstruction to open"
+  }
+
+  set obstruction "\n  OBS"
+  foreach name $layers {
+    append obstruction "\n    LAYER $name ;"
+    set rects [expr {$name eq $band_layer ? [reserved_band_cover $outline $openings] : [list $outline]}]
+    foreach rect $rects {
+      append obstruction [format "\n     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+    }
+  }
+
+  set handle [open $lef w]
+  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstruction[string range $text $stop end]"
+  close $handle
+}
