@@ -9,10 +9,11 @@ SIGNOFF_CORES ?= 4
 include flow/flow.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/handoff.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: ci ci-function ci-flow bench-top bench-slice early-top signoff handoff
+.PHONY: ci ci-function ci-flow bench-top bench-slice early-top signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -79,25 +80,3 @@ top-build:
 
 signoff-checks:
 	$(MAKE) -j 1 checks
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-# GDS, LEF, Liberty for each corner, netlist, SPEF and constraints of each
-# level, with the rule and power reports, in build/handoff.
-HANDOFF = $(BUILD)/handoff
-
-handoff: slice-abstract top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/amo_slice $(HANDOFF)/amo_top
-	cp $(addprefix $(SLICE_FINAL_RESULTS)/6_final.,gds v spef) $(HANDOFF)/amo_slice/
-	cp $(SLICE_VIEWS)/amo_slice.lef $(SLICE_VIEWS)/amo_slice_*.lib $(HANDOFF)/amo_slice/
-	cp constraints/amo_slice_*.sdc $(HANDOFF)/amo_slice/
-	cp $(addprefix $(TOP_FINAL_RESULTS)/6_final.,gds v spef) $(HANDOFF)/amo_top/
-	cp $(TOP_VIEWS)/amo_top.lef $(TOP_VIEWS)/amo_top_*.lib $(HANDOFF)/amo_top/
-	cp constraints/amo_top_*.sdc $(HANDOFF)/amo_top/
-	cp $(CHECK_WORK)/rules_slice.log $(CHECK_WORK)/rules_top.log $(CHECK_WORK)/power_ratio.log $(HANDOFF)/
-	cd $(HANDOFF) && for level in amo_slice amo_top; do \
-	  for name in $$level/6_final.*; do mv $$name $$level/$$level.$${name##*.}; done; \
-	done
-	@find $(HANDOFF) -type f | sort

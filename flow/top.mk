@@ -168,10 +168,20 @@ $(TOP_VIEWS)/amo_top.lef: $(TOP_FINAL_ODB) $(AMO_ROOT)/flow/amo_top/top_views.tc
 	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/top_views.tcl RUN_LOG_NAME_STEM=top_views_lef \
 	  TOP_VIEW=lef TOP_ODB=$(TOP_FINAL_ODB) TOP_VIEWS=$(TOP_VIEWS)
 
-$(TOP_VIEWS)/amo_top_%.lib: $(TOP_FINAL_ODB) $(AMO_ROOT)/flow/amo_top/top_views.tcl \
-                            $(AMO_ROOT)/flow/amo_top/top_views.sdc
+# The Liberty views are written from both levels linked as one design, with
+# one SPEF merged from the two.
+TOP_FLAT_SPEF = $(TOP_VIEWS)/amo_top_flat.spef
+
+$(TOP_FLAT_SPEF): $(TOP_FINAL_ODB) $(SLICE_FINAL_RESULTS)/6_final.odb $(AMO_ROOT)/scripts/merge_spef.py
+	mkdir -p $(TOP_VIEWS)
+	python3 $(AMO_ROOT)/scripts/merge_spef.py --top $(TOP_FINAL_RESULTS)/6_final.spef \
+	  --block $(SLICE_FINAL_RESULTS)/6_final.spef --output $@
+
+$(TOP_VIEWS)/amo_top_%.lib: $(TOP_FLAT_SPEF) $(AMO_ROOT)/flow/amo_top/top_views.tcl \
+                            $(AMO_ROOT)/flow/amo_top/top_views.sdc $(AMO_ROOT)/flow/lib/flat_link.tcl
 	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/top_views.tcl RUN_LOG_NAME_STEM=top_views_$* \
-	  TOP_VIEW=$* TOP_ODB=$(TOP_FINAL_ODB) TOP_VIEWS=$(TOP_VIEWS)
+	  TOP_VIEW=$* TOP_VIEWS=$(TOP_VIEWS) TOP_FLAT_SPEF=$(TOP_FLAT_SPEF) \
+	  TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_FINAL_RESULTS)/6_final.v
 
 top-views: $(TOP_VIEW_FILES)
 

@@ -89,7 +89,7 @@ read_spef $spef
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc [check_env CHECK_FUNC_SDC]
-check_tied_gates
+mark_tied_enables
 set_propagated_clock [all_clocks]
 # Pin arrival queries crash until the timer has run once.
 report_worst_slack -max

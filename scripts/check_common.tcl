@@ -105,26 +105,4 @@ proc check_master_kind {master} {
   return cell
 }
 
-# An ICG whose enable is tied passes no rising edge in OpenSTA, which leaves
-# its registers without a clock. Each tied enable is marked don't-care, as the
-# flow does, so the gate passes the clock as it does in silicon.
-proc check_tied_gates {} {
-  set tied {}
-  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*" *] {
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] ni {ENA SE}} {
-        continue
-      }
-      set net [get_nets -quiet -of_objects $pin]
-      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {![llength $net] || ![llength $drivers] ||
-          [string match TIE* [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name]]} {
-        lappend tied $pin
-      }
-    }
-  }
-  if {[llength $tied]} {
-    set_logic_dc $tied
-  }
-  puts "clock gates: [llength $tied] tied enables marked don't-care"
-}
+source [file join $::env(FLOW_LIB) tied_enables.tcl]

@@ -20,28 +20,16 @@ foreach name {CHECK_TOP_NETLIST CHECK_SLICE_NETLIST CHECK_SPEF} {
   dict set inputs $name $path
 }
 
-# The slice enters as its netlist, so its abstract and Liberty view stay out.
 # CHECK_LEFS adds the macros that only the slice holds.
-set extra_lefs [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}]
-read_lef $::env(TECH_LEF)
-foreach lef [lsort -unique [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS) $extra_lefs]] {
-  if {![string match *amo_slice* [file tail $lef]]} {
-    read_lef $lef
-  }
-}
 set corner_libs [string toupper $corner]_LIB_FILES
 foreach lib $::env($corner_libs) {
   if {![string match *amo_slice* [file tail $lib]]} {
     read_liberty $lib
   }
 }
-read_verilog [dict get $inputs CHECK_SLICE_NETLIST]
-read_verilog [dict get $inputs CHECK_TOP_NETLIST]
-
-# Linked flat and read from one merged SPEF. Linked with -hier and read with
-# read_spef -path, in either order, every net across a slice edge showed no
-# wire capacitance in report_net.
-link_design amo_top
+source [file join $::env(FLOW_LIB) flat_link.tcl]
+flat_link [dict get $inputs CHECK_TOP_NETLIST] [dict get $inputs CHECK_SLICE_NETLIST] \
+  [expr {[info exists ::env(CHECK_LEFS)] ? $::env(CHECK_LEFS) : ""}]
 
 set block [ord::get_db_block]
 set slices {}
@@ -62,7 +50,7 @@ if {![read_spef [dict get $inputs CHECK_SPEF]]} {
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc
-check_tied_gates
+mark_tied_enables
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

@@ -103,7 +103,9 @@ check-slvt: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
 	  RUN_SCRIPT=$(CHECK_SCRIPTS)/check_slvt.tcl RUN_LOG_NAME_STEM=slvt \
 	  CHECK_LEVEL=amo_top CHECK_ODB=$(TOP_ODB)) || failed=1; \
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_block.py slvt --most 32 \
-	  --slice-log $(CHECK_WORK)/slvt_slice.log --top-log $(CHECK_WORK)/slvt_top.log || failed=1; \
+	  --slice-log $(CHECK_WORK)/slvt_slice.log --top-log $(CHECK_WORK)/slvt_top.log \
+	  > $(CHECK_WORK)/slvt_block.log 2>&1 || failed=1; \
+	cat $(CHECK_WORK)/slvt_block.log; \
 	exit $$failed
 
 check-gating: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
@@ -115,7 +117,9 @@ check-gating: | $(CHECK_WORK)/slice $(CHECK_WORK)/top
 	  RUN_SCRIPT=$(CHECK_SCRIPTS)/check_gating.tcl RUN_LOG_NAME_STEM=gating \
 	  CHECK_LEVEL=amo_top CHECK_NETLIST=$(TOP_NETLIST)) || failed=1; \
 	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_block.py gating --least 90 \
-	  --slice-log $(CHECK_WORK)/gating_slice.log --top-log $(CHECK_WORK)/gating_top.log || failed=1; \
+	  --slice-log $(CHECK_WORK)/gating_slice.log --top-log $(CHECK_WORK)/gating_top.log \
+	  > $(CHECK_WORK)/gating_block.log 2>&1 || failed=1; \
+	cat $(CHECK_WORK)/gating_block.log; \
 	exit $$failed
 
 # ------------------------------------------------------------------------------
@@ -252,5 +256,6 @@ check-cases: | $(CHECK_WORK)/slice $(CHECK_WORK)/top $(CHECK_WORK)/cases
 	$(call check_case,flat_timing/slow/parasitics,$$cases/flat_timing_parasitics.log,\
 	  $(call flat_timing,slow,$(TOP_FUNC_SDC),$$cases/flat_timing_damaged.spef) \
 	  RUN_LOG_NAME_STEM=case_flat_timing_parasitics) || failed=1; \
+	$(MAKE) --no-print-directory -C $(CHECK_ROOT) handoff-check-cases || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "CHECK CASES FAIL"; exit 1; fi; \
 	echo "CHECK CASES PASS"

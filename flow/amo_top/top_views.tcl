@@ -9,20 +9,6 @@ set out  $::env(TOP_VIEWS)
 file mkdir $out
 
 # ------------------------------------------------------------------------------
-# Libraries of one corner
-# ------------------------------------------------------------------------------
-source [file join $::env(FLOW_LIB) corner_libraries.tcl]
-if {$view ne "lef"} {
-  foreach lib [corner_libraries $view] {
-    read_liberty $lib
-  }
-  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-  read_liberty $::env(SLICE_VIEWS)/amo_slice_$view.lib
-}
-
-read_db $::env(TOP_ODB)
-
-# ------------------------------------------------------------------------------
 # LEF abstract
 # ------------------------------------------------------------------------------
 # The M6 obstruction is cut open at the routing blockages over the slices'
@@ -30,6 +16,7 @@ read_db $::env(TOP_ODB)
 if {$view eq "lef"} {
   source [file join $::env(FLOW_LIB) reserved_band.tcl]
 
+  read_db $::env(TOP_ODB)
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set die   [$block getDieArea]
@@ -56,10 +43,21 @@ if {$view eq "lef"} {
 # ------------------------------------------------------------------------------
 # Liberty timing model
 # ------------------------------------------------------------------------------
+# The model is written from both levels' netlists linked as one design, with
+# their merged parasitics. With the slices as Liberty cells, the clock tree
+# path of core_clk ended at the slice pins and left out the slices' own trees.
+source [file join $::env(FLOW_LIB) corner_libraries.tcl]
+source [file join $::env(FLOW_LIB) flat_link.tcl]
+set macros $::env(PLATFORM_DIR)/lib/NLDM
+foreach lib [concat [corner_libraries $view] $macros/fakeram_256x64.lib $macros/fakeregfile_128x64.lib] {
+  read_liberty $lib
+}
+flat_link $::env(TOP_NETLIST) $::env(SLICE_NETLIST) $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef
+read_spef $::env(TOP_FLAT_SPEF)
+
 read_sdc $::env(TOP_FLOW)/top_views.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
-read_spef [file rootname $::env(TOP_ODB)].spef
+source [file join $::env(FLOW_LIB) tied_enables.tcl]
+mark_tied_enables
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -1,0 +1,47 @@
+# ==============================================================================
+# handoff_sdc.tcl : stand-alone constraints of one mode and corner
+# ==============================================================================
+# The committed SDC is read on the final layout, with its tree and
+# parasitics, one corner a session, and written back by the timer. Every port
+# budget then carries the reference pin that the mean clock arrival gives at
+# this corner, and nothing in the file needs a helper of the flow.
+
+set level  $::env(HANDOFF_LEVEL)
+set mode   $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set out    $::env(HANDOFF_SDC)
+
+source [file join $::env(FLOW_LIB) corner_libraries.tcl]
+foreach lib [concat [corner_libraries $corner] $::env(HANDOFF_MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(HANDOFF_ODB)
+read_spef $::env(HANDOFF_SPEF)
+
+# Tied clock-gate enables are marked don't-care, as in the flow. OpenSTA
+# passes no clock edge through a gate whose enable is a constant, so without
+# the marks the registers behind the always-enabled gates go untimed.
+source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc [file join $::env(FLOW_LIB) .. .. constraints ${level}_$mode.sdc]
+set_propagated_clock [all_clocks]
+
+set written $out.written
+write_sdc -no_timestamp -digits 3 $written
+set handle [open $written]
+set text [read $handle]
+close $handle
+file delete $written
+
+set handle [open $out w]
+puts $handle "###############################################################################"
+puts $handle "# [file tail $out] : $level, mode $mode, $corner corner"
+puts $handle "# Written by flow/lib/handoff_sdc.tcl from constraints/${level}_$mode.sdc on the"
+puts $handle "# final layout. Times in ps, capacitance in fF. Do not edit. The set_logic_dc"
+puts $handle "# lines mark the tied enables of always-enabled clock gates, through which"
+puts $handle "# OpenSTA passes no clock edge otherwise."
+puts $handle "###############################################################################"
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 1241 "handoff sdc: $out"
