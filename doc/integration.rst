@@ -7,9 +7,10 @@ Marshland-AMO integration notes
 
 Marshland-AMO is the remote atomic bitmap-update unit of the NIC. It is
 delivered as one hard block, ``amo_top``, which contains four hardened slices
-(``amo_slice``) and 18 SRAM macros. Each NIC carries two instances. The
-outline was fixed at RTL freeze, and the areas below are those of both levels
-as built.
+(``amo_slice``) and 18 SRAM macros: four fakeram_256x64 in each slice and one
+fakeregfile_128x64 in each of the top's two reorder buffers. Each NIC carries
+two instances. The outline was fixed at RTL freeze, and the two levels are
+listed below as built.
 
 .. table:: Outline
 
@@ -20,64 +21,203 @@ as built.
    ``amo_top``     266.11 x 240.84 um   64,090 um2   263.95 x 238.68 um   63,000 um2
    ==============  ===================  ===========  ===================  ===========
 
-The top's core holds the four slices, whose outlines are counted as macro
-area there. The power figures are recorded in the run table in runs/.
+The slices stand 2 by 2 in the east of the block, 11.88 um apart, and the
+west strip holds the ingress ports, the reorder buffers and the configuration
+slave. The port and register behaviour is given in the Marshland-AMO port and
+register guide. These notes give what the chip must provide around the block
+and what it receives.
 
-The pins and registers are given in the Marshland-AMO port and register
-guide. These notes give what the chip must provide around the block.
+2. Hand-off views
+=================
 
-2. Clocks
+``make signoff`` builds both levels from the sources and ends with
+``make handoff``, which writes the views of that one build into
+build/handoff. The files of each level are listed below, for ``LEVEL`` of
+``amo_slice`` and ``amo_top``. The chip integrates ``amo_top``. The slice's
+views are handed over because its GDS is part of the block's and its
+netlist, SPEF and constraints are needed for a flat analysis.
+
+.. table:: Hand-off files of each level
+
+   ==================================  ==========================================================
+   File                                Content
+   ==================================  ==========================================================
+   ``LEVEL.gds``                       layout; the top's includes the slices' layout
+   ``LEVEL.lef``                       abstract: outline, pins, obstructions, open M6 bands
+   ``LEVEL_CORNER.lib``                timing model at ``slow``, ``typical`` and ``fast``
+   ``LEVEL.v``                         gate-level netlist as signed off; the top's instantiates
+                                       ``amo_slice`` four times
+   ``LEVEL_CORNER.spef``               extracted parasitics of the level's own wires
+   ``LEVEL_MODE_CORNER.sdc``           stand-alone constraints for ``func`` and ``shift``
+   ==================================  ==========================================================
+
+The folder also holds ``rule_report.txt`` (section 9), ``power_report.txt``
+(section 7) and ``sdc_readback.txt`` (below).
+
+The LEF abstracts cover every layer that the level routes, from M1 up, over
+the whole outline, except the reserved M6 bands (section 8), which are left
+open. The top's abstract has its signal pins on M4 and M5 and its supply pins
+on M9, and the slice's has its signal pins on M5 and its supply pins on M6.
+
+The Liberty models are written one corner a session, because with several
+corners loaded the fast model took the slow corner's clock-to-output. No
+driving cell is set on the clock ports while they are written, so that the
+chip's own driver is not counted twice. The top's models are written from
+the top and slice netlists linked as one design with their merged
+parasitics, so every arc and the clock tree path of ``core_clk`` run through
+the slices' own trees.
+
+ASAP7 has one extraction rule set, so the three SPEF files of a level hold
+the same extraction under each corner's name. The top's SPEF covers the
+top's own nets up to the slice pins, and the slice's covers one slice, which
+the top instantiates four times.
+
+Each SDC is the committed constraint file of its level and mode, read on the
+final layout with the built tree and its parasitics and written back by the
+timer. It needs no script of the flow. The port budgets are written as
+delays against the clock with a reference pin, the register whose clock
+arrival is nearest the mean of its clock at that corner, so the three corner
+files of a mode differ in their reference pins only. The ``set_logic_dc``
+lines mark the tied enables of the always-enabled clock gates, because
+OpenSTA passes no clock edge through a gate whose enable is a constant. Every
+SDC is read back by ``sta`` alone on its level's netlist with that corner's
+Liberty files, and ``make handoff`` fails on any warning or error, such as
+an object that matches nothing or an unknown command. ``sdc_readback.txt``
+holds the result of each read-back.
+
+What was run on the views: sign-off of both levels (the top's with the slice
+as its LEF abstract, its Liberty models and its GDS), the read-back of every
+SDC, and the flat timing run of the project's own checks, which links both
+netlists with one merged SPEF. The LEF abstracts and Liberty models were not
+used in a chip-level placement or timing run, and the GDS was not merged
+into a chip.
+
+3. Pins
+=======
+
+The top's pins stand on two edges, as listed below. Coordinates are pin
+centres in the block's own frame, with the origin at its south-west corner.
+
+.. table:: Pins of ``amo_top``
+
+   =====  =====  ============================================  =====  ========================
+   Side   Layer  Pins                                          Count  Span
+   =====  =====  ============================================  =====  ========================
+   west   M4     ``rsp1_*``                                       21  y 68.84 to 76.52 um
+   west   M4     ``req1_*``                                       51  y 97.21 to 116.41 um
+   west   M4     ``core_clk``, ``core_rst_n``                      2  y 120.25 and 120.64 um
+   west   M4     ``req0_*``                                       51  y 124.43 to 143.63 um
+   west   M4     ``rsp0_*``                                       21  y 179.00 to 186.68 um
+   south  M5     ``axil_*``                                      106  x 3.08 to 20.51 um
+   south  M5     ``cfg_clk``, ``cfg_rst_n``                        2  x 11.58 and 11.72 um
+   south  M5     ``test_mode``, ``scan_en``, ``scan_in[26:0]``,   56  x 141.76 to 149.68 um
+                 ``scan_out[26:0]``
+   --     M9     ``VDD``, ``VSS``                                  2  straps over the block
+   =====  =====  ============================================  =====  ========================
+
+The north and east edges carry no signal pins. The exact shapes are given by
+the LEF abstract. The request and response pins face the packet pipeline,
+and the request pins of each port lie beside the channel that leads to the
+slices.
+
+4. Clocks
 =========
 
-The block has two clock ports, listed below.
+The block has two clock ports, listed below with their entry points.
 
 .. table:: Clock ports
 
-   ==============  ==========  =====  ==========================================================
-   Port            Period      Side   Source
-   ==============  ==========  =====  ==========================================================
-   ``core_clk``    1,250 ps    west   NIC clock controller, at the height of the slice channel
-   ``cfg_clk``     2,500 ps    south  the source of ``core_clk``, divided by two
-   ==============  ==========  =====  ==========================================================
+   ==============  ==========  =======================  ======================================
+   Port            Period      Entry                    Source
+   ==============  ==========  =======================  ======================================
+   ``core_clk``    1,250 ps    west edge, y 120.25 um   NIC clock controller
+   ``cfg_clk``     2,500 ps    south edge, x 11.58 um   the source of ``core_clk``, divided by 2
+   ==============  ==========  =======================  ======================================
 
-``cfg_clk`` must come from the same source as ``core_clk``, divided by two,
-with its rising edges coincident with rising edges of ``core_clk``. The block
-times the two as one synchronous pair and has no synchronizer between them,
-so every path between the clocks is timed over one ``core_clk`` period from
-aligned edges. The skew between the two clock ports must stay within the
-block's skew budget of 100 ps.
+``cfg_clk`` must be divided by two from the source of ``core_clk`` in the
+NIC's clock controller and reach the block with its rising edges on rising
+edges of ``core_clk``. The block times the two as one synchronous pair and
+has no synchronizer between them, so every path between the clocks is timed
+over one ``core_clk`` period from aligned edges. The two ports must therefore
+be balanced to each other within the block's skew budget. Inside the block
+both clocks are balanced to one common insertion delay.
 
-In scan shift both clock ports carry the 100 MHz scan clock.
+``core_clk`` enters beside the horizontal channel, and a buffer beside the
+port drives the top's own tree and the trunk to the four slice clock pins.
+``cfg_clk`` clocks only the configuration slave and its handshakes at the
+top. The insertion delays from each port to the block's flip-flops are
+listed below, from the flat run of both levels on the final layout under the
+committed functional constraints, with their 5% derate and a BUFx2 driving
+each clock port.
 
-3. Resets
+.. table:: Insertion delay, flat run R3
+
+   ==============  ======  ============  ============  =============================
+   Clock           Corner  Earliest      Latest        Flip-flops
+   ==============  ======  ============  ============  =============================
+   ``core_clk``    SS      446.9 ps      514.9 ps      13,958 (slices and top)
+   ``core_clk``    FF      272.8 ps      311.8 ps      13,958
+   ``cfg_clk``     SS      465.6 ps      486.4 ps      137 (configuration slave)
+   ``cfg_clk``     FF      272.4 ps      285.4 ps      137
+   ==============  ======  ============  ============  =============================
+
+The port budgets of section 6 count from the mean clock arrival at the
+block's registers of each clock, which is the latency that the chip must
+balance to: the chip's registers that exchange data with the block must see
+their clock edge at the block's clock port plus that latency. Sign-off of
+run R3 reports a clock latency of 442.5 ps for the top at SS. The Liberty
+models of ``amo_top`` give the range of each clock at every
+corner as its clock tree path, listed below, from the earliest to the latest
+clock pin of the model.
+
+.. table:: Clock tree path of the ``amo_top`` Liberty models, run R3
+
+   ==============  ==================  ==================  ==================
+   Clock           SS                  TT                  FF
+   ==============  ==================  ==================  ==================
+   ``core_clk``    357.0 to 480.6 ps   272.3 to 360.0 ps   221.1 to 292.5 ps
+   ``cfg_clk``     412.3 to 443.5 ps   305.9 to 328.5 ps   246.0 to 263.6 ps
+   ==============  ==================  ==================  ==================
+
+The models are written without derate or driving cell, so they read lower
+than the flat run. In scan shift both clock ports carry the 100 MHz scan
+clock, and their insertion delays need no balancing against the chip.
+
+5. Resets
 =========
 
 Both resets are synchronous and active low, and each is sampled by its own
-clock, so the clocks must run while a reset is asserted. The rules are listed
-below.
+clock, so the clocks must run while a reset is asserted. Their rules are
+listed below.
 
 .. table:: Reset rules
 
    ===============  ====================================  ==========================================
-   Reset            Minimum length                        Notes
+   Reset            Minimum length                        Pin
    ===============  ====================================  ==========================================
-   ``core_rst_n``   8 rising edges of ``core_clk``        west side, at the height of the channel
-   ``cfg_rst_n``    4 rising edges of ``cfg_clk``         south side
+   ``core_rst_n``   8 rising edges of ``core_clk``        west edge, beside ``core_clk``
+   ``cfg_rst_n``    4 rising edges of ``cfg_clk``         south edge, beside ``cfg_clk``
    ===============  ====================================  ==========================================
 
-At power-on both resets must be asserted together, each for its minimum
-length. The bitmap is undefined after power-on and after scan shift, so
-software must write ``CONTROL.CLEAR`` and wait for ``STATUS.CLEAR_BUSY`` to
-read 0 before the first request. A configuration reset cancels a clear in
-progress, and the bitmap is then undefined until a new clear completes. The
-effect of each reset alone is given in the port and register guide, section 7.
+At power-on both resets must be asserted together, each for at least its
+minimum length, and they may be released in either order. Either reset can
+also be asserted alone at any time. A core reset alone holds the request
+ports and the AXI4-Lite ready outputs at 0 until the last reset stage has
+released, at most 8 ``core_clk`` cycles after ``core_rst_n`` rises. A
+configuration reset alone cancels a clear in progress and holds the request
+ports at 0. The effect of each reset alone is given in the port and register
+guide, section 7.
 
-4. Port budgets
+The bitmap is undefined after power-on, after scan shift and after a
+cancelled clear, so software must write ``CONTROL.CLEAR`` and wait for
+``STATUS.CLEAR_BUSY`` to read 0 before the first request.
+
+6. Port budgets
 ===============
 
-The block assumes the boundary conditions below. Delays are relative to the
-clock of each interface at the block's port, and every input is driven by
-``BUFx2_ASAP7_75t_R``.
+The block assumes the boundary conditions below. Delays count from the mean
+clock arrival at the block's registers of the interface's clock, and every
+input is driven by ``BUFx2_ASAP7_75t_R``.
 
 .. table:: Port budgets in functional mode
 
@@ -94,97 +234,102 @@ clock of each interface at the block's port, and every input is driven by
 The request and response budgets leave the packet pipeline, which is adjacent
 on the west side, 550 ps and 500 ps of the 1,250 ps period. The AXI4-Lite
 budget leaves the configuration hub, which is distant, 1,300 ps of the
-2,500 ps period in each direction. In scan shift every port has 2,000 ps of
-the 10,000 ps scan period on each side.
+2,500 ps period in each direction. Every minimum delay is 0, so the chip's
+side must hold each input for at least the block's hold requirement, which
+the Liberty models give. In scan shift every port has 2,000 ps of the
+10,000 ps scan period on each side.
 
-5. Pins
-=======
-
-The pins stand on two edges, as listed below.
-
-.. table:: Pin sides
-
-   =====  ===================================================================  ======
-   Side   Pins                                                                 Count
-   =====  ===================================================================  ======
-   west   ``req0_*``, ``req1_*``                                                  102
-   west   ``rsp0_*``, ``rsp1_*``                                                   42
-   west   ``core_clk``, ``core_rst_n``, at the height of the channel                2
-   south  ``axil_*``                                                              106
-   south  ``cfg_clk``, ``cfg_rst_n``                                                2
-   south  ``test_mode``, ``scan_en``, ``scan_in[26:0]``, ``scan_out[26:0]``        56
-   =====  ===================================================================  ======
-
-The north and east edges carry no pins. The exact pin positions and layers
-are given by the block's LEF abstract.
-
-6. Power
+7. Power
 ========
 
-M8 and M9 carry power only, and the block's signals route on M1 to M7. The
-block is fed at bump sites on a 50 um pitch for each rail on its M9 straps,
-and the chip must connect every site. The static IR-drop budget of each rail
-is 3%, shared as 2.5% at the top and 0.5% in each slice, so the chip's own
-drop up to the bump is outside this budget. The block's power at full load
-and at idle is recorded in the run table in runs/. The macro currents behind
-these figures are taken as 3 mW for each fakeram_256x64 and 2 mW for each
+The block has one supply, ``VDD``, and its ground ``VSS``, at 0.63 V at the
+slow corner. M8 and M9 carry power only, and the block's signals route on M1
+to M7. The grid is listed below.
+
+.. table:: Power grid of ``amo_top``
+
+   =======  ======================================================================
+   Layer    Straps
+   =======  ======================================================================
+   M9       1.6 um straps, a pair every 8.0 um, upright; the block's supply pins
+   M8       1.6 um straps, a pair every 10.8 um, across M9
+   M7       0.288 um straps, a pair every 5.376 um, upright over the whole core
+   M6       the slices' own straps and supply pins, joined from M7
+   M1, M2   rails of the rows in the west strip and the channels
+   =======  ======================================================================
+
+The chip feeds the block at bump sites on a 50 um pitch for each rail on the
+M9 straps: 50 sites for ``VDD`` and 49 for ``VSS``, whose positions are
+given in the block's sign-off configuration, and the chip must connect every
+site. The static IR-drop budget of each rail is 3% of the supply, split into
+2.5% at the top and 0.5% in each slice, because the two drops add. Sign-off
+of run R3 read 1.26% at the top and 0.25% in a slice. The chip's own drop up
+to the bump is outside this budget. The macro currents behind these figures
+are taken as 3 mW for each fakeram_256x64 and 2 mW for each
 fakeregfile_128x64.
 
-7. Reserved routing tracks
+The standard-cell power of the block in run R3, from the power report, is
+13.39 mW over the sustained workload and 1.53 mW in idle with the clocks
+running (11.4%, against the limit of 15%). A slice takes 2.33 mW and
+0.25 mW (10.6%), and the top's own cells 4.07 mW and 0.54 mW (13.4%). Of the
+block's flip-flops 97.4% sit behind clock gates.
+
+8. Reserved routing tracks
 ==========================
 
 One M6 track in four over each slice is reserved for the NIC's own routing,
 as a band of 8 tracks in every 32. At the 64 nm M6 pitch a band is 0.512 um
-wide in every 2.048 um. The block draws no signal wire on these tracks, and
-the slice abstracts and the block's LEF abstract show them free. Tracks over
-the west strip and the channels are not reserved.
+wide in every 2.048 um, counted from the first M6 track of the slice. The
+block draws no signal wire on these tracks, and the rule report shows it.
+Both abstracts leave the bands open on M6, and the top's abstract leaves 220
+of them open over its four slices. Tracks over the west strip and the
+channels are not reserved. A wire of the NIC in a band crosses the slice's
+own M6 supply straps nowhere, since those lie between the bands.
 
-8. Test
-=======
+9. Rule report
+==============
+
+``rule_report.txt`` gives, for each level's routed database, the share of the
+clock trunk on its assigned layers (M5 and M6 in a slice, M6 and M7 at the
+top), the padding of every flip-flop and every cell with five or more signal
+pins, the signal wires on the reserved M6 tracks, and the double spacing of
+every trunk net. In run R3 the trunk share was 91.5% in the slice and 93.6% at
+the top, against 95%. This is open, and the block is not signed off as a
+whole. The rest of the report passes.
+
+10. Test
+========
 
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0, and the
 block treats them as static. In scan shift both are 1, both clock ports carry
-the 100 MHz scan clock, and every clock gate is open. The SRAMs are held idle
-while ``test_mode`` is 1. The block has 27 scan chains, listed below. No chain
-mixes the two clocks.
+the 100 MHz scan clock, and every clock gate is open through its test
+enable. The SRAMs are held idle while ``test_mode`` is 1, so shift never
+writes the bitmap. The block has 27 scan chains, listed below. No chain mixes
+the two clocks.
 
 .. table:: Scan chains
 
-   ==========  ==============  ============
-   Chains      Level           Clock
-   ==========  ==============  ============
-   0 to 23     slices, 6 each  ``core_clk``
-   24          top             ``cfg_clk``
-   25 to 26    top             ``core_clk``
-   ==========  ==============  ============
+   ==========  =============================  ============  ======================
+   Chains      Flip-flops                     Clock         Polarity
+   ==========  =============================  ============  ======================
+   0 to 23     520 or 521, six in each slice  ``core_clk``  every second inverting
+   24          137, the top's                 ``cfg_clk``   inverting
+   25 and 26   733 each, the top's            ``core_clk``  inverting
+   ==========  =============================  ============  ======================
 
-Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``. The chain lengths and
-their polarity are given by the flow's chain report once the chains are
-stitched. Only functional mode and scan shift are timed.
+Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``. The scan flip-flops
+have only an inverted output, so a chain with an odd number of inversions
+gives each bit out complemented. The chains were shifted through in a
+simulation of the final netlists. Only functional mode and scan shift are
+timed. No capture mode is constrained and no ATPG was run.
 
-9. Hand-off views
-=================
+11. Estimates
+=============
 
-``make handoff`` gathers the views below into build/handoff, one folder for
-each level, after ``make signoff`` or after the routed builds of both levels.
-The Liberty views are written one corner a session at SS, TT and FF, with no
-driving cell on the clock ports, so that the chip's own drivers are not
-counted twice.
-
-.. table:: Hand-off views
-
-   ==================  ==================================================================
-   View                Content
-   ==================  ==================================================================
-   GDS                 the block layout, slices included
-   LEF abstract        the block outline, pins, blockages and reserved tracks
-   Liberty             the timing model of the block's ports
-   netlist             the gate-level Verilog of the block and its slices
-   SPEF                the extracted parasitics of each level
-   SDC                 the constraints of each mode, ``func`` and ``shift``
-   ==================  ==================================================================
-
-The rule report and the idle and full-load power report of the same build are
-handed over with the views. Until the block is signed off, each open item
-stands in the sign-off pending list with its figure, and the run figures are
-recorded in the run table in runs/.
+The SRAM macros have only typical-corner models, so their own delays are
+derated by 10% each way instead of 5%, and every timing figure of a path
+through an SRAM is an estimate at SS and FF. Their power is taken from the
+fixed currents of section 7, not from activity. The block's timing was
+signed off with the slices as abstract views at the top and checked flat by
+the project's own run, whose merged SPEF counts the pin capacitance at a
+slice edge from both sides and has no coupling across the edge.

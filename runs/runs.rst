@@ -41,12 +41,14 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    R1    both        stopped    --       --     --          --        --     --                  2a65c0e clean build, top floorplan failed
    R2    amo_slice   ECO        +19.5    0      +10.3       0         0      113.4 x 113.4       65bd11d clean build, SIGNOFF PASS
    R2    amo_top     ECO        +33.8    0      +8.3        0         0      266.1 x 240.8       65bd11d clean build, SIGNOFF PASS
+   R3    amo_slice   ECO        +19.5    0      +10.3       0         0      113.4 x 113.4       7478b4c release 1.0, SIGNOFF PASS
+   R3    amo_top     ECO        +33.8    0      +8.3        0         0      266.1 x 240.8       7478b4c release 1.0, SIGNOFF PASS
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
 session's reading of its SPEF before repair, and the ECO rows the ECO stage's
-check on the extracted result, and R2 the whole ``signoff`` runs on the
-clean build. Run S7 was judged on the trunk routed alone
+check on the extracted result, and R2 and R3 the whole ``signoff`` runs on
+the clean builds. Run S7 was judged on the trunk routed alone
 after global routing, and S8 at the clock tree stage.
 
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
@@ -67,3 +69,4 @@ The records are kept beside this table, one per decision:
 - Outline at freeze and the clock trunk share (runs S5 to T10)
 - ECO stage and flat timing (runs T8, S6 and T10)
 - One build from a clean checkout (runs R1 and R2)
+- Release 1.0 build (run R3)

@@ -8,7 +8,7 @@ four 256x64 SRAM sub-banks) and a top (`amo_top`) with two reorder buffers and
 an AXI4-Lite configuration slave. The design is built in ASAP7 with
 OpenROAD-flow-scripts.
 
-![Routed top level (run R2)](runs/amo_top_routed.png)
+![Routed top level (run R3)](runs/amo_top_routed.png)
 
 The block is 266.1 x 240.8 um. The west strip holds the two ingress ports,
 reorder buffers and the configuration slave, and the four slices (outlines)
@@ -16,16 +16,24 @@ stand 2 by 2 east of it, with the dispatch registers and the slice clock trunk
 in the horizontal channel. Each slice (runs/amo_slice_routed.png) is 113.4 um
 square and has its four SRAMs on its outer edge.
 
+## Release 1.0
+
+Release 1.0 is commit 7478b4c. Run R3 built it with `make signoff` from a
+clean checkout with an empty build folder, and every figure below comes
+from that one build: the whole `signoff` run of each level on its ECO
+result, the project's own checks (`make checks`) on the same databases, and
+the hand-off views in build/handoff (`make handoff`). The commits after it
+change only the documents and the run records. The SRAM models are
+typical-only, so every timing figure is an estimate. Every run is listed in
+the run table (runs/runs.rst), and R3 is recorded in runs/release.rst.
+
+The design is not signed off as a whole: both levels give SIGNOFF PASS and
+every own check passes except the clock trunk share (see Status).
+
 ## Targets and results
 
-The table gives each target of the specification against its measured figure.
-Every figure is from one build of commit 65bd11d (run R2), made by
-`make signoff` from a clean checkout: the whole `signoff` run of each level
-on its ECO result, repeated on that build (see Status), and the project's own
-checks (`make checks`) on the same databases. The idle-power figure is from the power check run again on that
-build after commit c777903 (see Status). The SRAM models are typical-only, so
-every timing figure is an estimate. Every run is listed in the run table
-(runs/runs.rst).
+The table gives each target of the specification against its measured
+figure in run R3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -54,38 +62,38 @@ every timing figure is an estimate. Every run is listed in the run table
 | Scan shift | every chain | 6 slice chains, 27 top chains (slices joined) | scan shift check |
 | Four-state reset | no control output unknown | 0 unknown cycles on every control output | four-state check |
 | Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0%; top 100% and 90.0% | signoff |
+| Code coverage | lines and branches, signoff's bar of 90% | slice 100% and 100%; top 98.4% and 97.3% | signoff |
+| Hand-off SDC | reads back with no warning or error | 12 of 12 files | `make handoff` |
 
 ## Status
 
-The specification, the port and register guide, the review table, the
-protocol models (`make model`), the full RTL, the reference model and the
-twelve-run testbench are in place, and every bench run passes at both levels.
-The RTL is frozen at commit 3110c80, and the outline is fixed: a slice die of
-113.4 um square and a block of 266.1 x 240.8 um.
+Closed at release 1.0:
 
-The figures above come from one build of commit 65bd11d (run R2), made by
-`make signoff` from a clean checkout with an empty build folder: both levels
-from the sources to GDS, each through its ECO stage, then `signoff` on each
-level, the project's own checks and the hand-off views. The slice's
-`signoff` run failed only its record check, because the fixed outline moved
-the die area away from runs/signoff.csv, and the top's was stopped for the
-same reason. Each level's `signoff` run was then repeated on the same build
-with `--record`, which renewed runs/signoff.csv and gave SIGNOFF PASS
-amo_slice (27 checks passed) and SIGNOFF PASS amo_top (28 passed, its level
-check reading the slice's passing run). The record of the build is
-runs/clean_build.rst.
+- The specification, the port and register guide, the review table, the
+  protocol models (`make model`), the RTL, the reference model and the
+  twelve-run testbench. Every bench run passes at both levels. The RTL is
+  frozen at commit 3110c80.
+- The outline (slice die 113.4 um square, block 266.1 x 240.8 um), the
+  floorplan, power grid, clock trees, routing and ECO stage of both levels.
+- SIGNOFF PASS amo_slice (29 checks passed) and SIGNOFF PASS amo_top (30
+  passed), with the locked limits compared and the recorded figures of
+  runs/signoff.csv met.
+- Every own check but the trunk share: utilization, channels, aspect, SLVT,
+  clock gating, idle power, clock trees, flat timing, scan shift, four-state
+  reset, padding, reserved tracks and trunk spacing. `make check-cases`
+  shows each own check failing on its bad input (runs/release.rst).
+- The hand-off views, the stand-alone constraints read back clean, the rule
+  and power reports, and the integration notes (doc/integration.rst).
 
 Open:
 
-- The clock trunk share, 91.5% in the slice and 93.6% at the top against
-  95%. Three attempts in the slice and two at the top are recorded in
-  runs/trunk_share.rst. What is left is pin access at the clock gates,
-  buffers and slice clock pins. It stands in signoff/pending, so the design
+- The clock trunk share, 91.5% of 1,118.0 um in the slice and 93.6% of
+  1,388.1 um at the top against 95% (run R3). It is the one row of
+  signoff/pending. Three attempts in the slice and two at the top are
+  recorded in runs/trunk_share.rst, and what is left is pin access at the
+  clock gates, trunk buffers and slice clock pins. Because of it, `make
+  signoff` ends with `MAKE SIGNOFF FAIL: top-signoff/checks` and the design
   is not signed off as a whole.
-- Two fixes were made on the R2 build after `make signoff` had run: the
-  top's bump table for the new outline (its first `ir` check found a bump
-  above the die) and the power check's work folder. `make signoff` has not
-  been repeated with them.
 
 ## Tools
 
@@ -108,10 +116,14 @@ synthesized netlist.
 `make signoff` builds both levels from the sources to GDS, each through its
 ECO stage (`make slice-eco`, `make top-eco`), the top on the final slice's
 views, runs `signoff` on each level and the project's own checks
-(`make checks`), and gathers the hand-off views (GDS, LEF, Liberty for each
-corner, netlist, SPEF and SDC of each level, with the rule and power reports)
-in build/handoff through `make handoff`. It took 70 minutes on 15 cores in
-run R2. After a change that moves the figures, `signoff` is run with
-`SLICE_SIGNOFF_ARGS=--record` and `TOP_SIGNOFF_ARGS=--record` and
+(`make checks`), and ends with `make handoff`. It took 80 minutes on 15
+cores in run R3. After a change that moves the figures, `signoff` is run
+with `SLICE_SIGNOFF_ARGS=--record` and `TOP_SIGNOFF_ARGS=--record` and
 runs/signoff.csv is committed. `make check-cases` shows each own check
 failing on its bad input, and `make model` runs the protocol models.
+
+`make handoff` writes build/handoff, one folder for each level: GDS, LEF
+abstract, netlist, Liberty and SPEF for the slow, typical and fast corners,
+and stand-alone SDC for each mode and corner, each read back by `sta` alone
+on its netlist. Beside them stand rule_report.txt, power_report.txt and
+sdc_readback.txt. doc/integration.rst describes them for chip integration.
