@@ -115,7 +115,29 @@ Power report (power_report.txt), the result lines:
    CHECK gating/amo_top: PASS 98.2% (1574 of 1603 flip-flops; 58 gates, 6 always enabled) (at least 90.0%)
    CHECK gating/block: PASS 97.4% (13730 of 14095, 4 slices and the top) (at least 90.0%)
 
-4. Not run
+4. Cases and CI
+===============
+
+``make check-cases`` on the R3 build passed in 15 min 18 s: each of the 19
+bad inputs failed its own check, the two hand-off SDC cases among them.
+
+.. code-block:: text
+
+   CASE handoff_sdc/case/renamed_port: failed as it must
+   CHECK handoff_sdc/case/renamed_port: FAIL 1 warnings or errors reading renamed_port.sdc on 6_final.v (none)
+     Warning 366: renamed_port.sdc line 19, port 'core_reset_n' not found.
+   CASE handoff_sdc/case/unknown_command: failed as it must
+   CHECK CASES PASS
+
+``.ci/run`` from a clean clone of commit bba231a, which adds only this
+record and the documents to the release commit, passed in 7 min 19 s with
+an empty HOME.
+
+5. Not run
 ==========
 
-NOTRUN
+The views were not used in a chip-level placement, timing or GDS merge. No
+capture mode was timed and no ATPG was run. ``make signoff`` was not run
+again on the commits after 7478b4c, which change only documents and
+records. The trunk share stays below its target, as listed in
+signoff/pending.
