@@ -100,20 +100,20 @@ centres in the block's own frame, with the origin at its south-west corner.
 
 .. table:: Pins of ``amo_top``
 
-   =====  =====  ============================================  =====  ========================
-   Side   Layer  Pins                                          Count  Span
-   =====  =====  ============================================  =====  ========================
-   west   M4     ``rsp1_*``                                       21  y 68.84 to 76.52 um
-   west   M4     ``req1_*``                                       51  y 97.21 to 116.41 um
-   west   M4     ``core_clk``, ``core_rst_n``                      2  y 120.25 and 120.64 um
-   west   M4     ``req0_*``                                       51  y 124.43 to 143.63 um
-   west   M4     ``rsp0_*``                                       21  y 179.00 to 186.68 um
-   south  M5     ``axil_*``                                      106  x 3.08 to 20.51 um
-   south  M5     ``cfg_clk``, ``cfg_rst_n``                        2  x 11.58 and 11.72 um
-   south  M5     ``test_mode``, ``scan_en``, ``scan_in[26:0]``,   56  x 141.76 to 149.68 um
+   =====  =====  ==================================================  =====  ========================
+   Side   Layer  Pins                                                Count  Span
+   =====  =====  ==================================================  =====  ========================
+   west   M4     ``rsp1_*``                                             21  y 68.84 to 76.52 um
+   west   M4     ``req1_*``                                             51  y 97.21 to 116.41 um
+   west   M4     ``core_clk``, ``core_rst_n``                            2  y 120.25 and 120.64 um
+   west   M4     ``req0_*``                                             51  y 124.43 to 143.63 um
+   west   M4     ``rsp0_*``                                             21  y 179.00 to 186.68 um
+   south  M5     ``axil_*``                                            106  x 3.08 to 20.51 um
+   south  M5     ``cfg_clk``, ``cfg_rst_n``                              2  x 11.58 and 11.72 um
+   south  M5     ``test_mode``, ``scan_en``, ``scan_in[26:0]``,         56  x 141.76 to 149.68 um
                  ``scan_out[26:0]``
-   --     M9     ``VDD``, ``VSS``                                  2  straps over the block
-   =====  =====  ============================================  =====  ========================
+   --     M9     ``VDD``, ``VSS``                                        2  straps over the block
+   =====  =====  ==================================================  =====  ========================
 
 The north and east edges carry no signal pins. The exact shapes are given by
 the LEF abstract. The request and response pins face the packet pipeline,
@@ -200,8 +200,7 @@ listed below.
    ===============  ====================================  ==========================================
 
 At power-on both resets must be asserted together, each for at least its
-minimum length, and they may be released in either order. Either reset can
-also be asserted alone at any time. A core reset alone holds the request
+minimum length. Either reset can also be asserted alone at any time. A core reset alone holds the request
 ports and the AXI4-Lite ready outputs at 0 until the last reset stage has
 released, at most 8 ``core_clk`` cycles after ``core_rst_n`` rises. A
 configuration reset alone cancels a clear in progress and holds the request
