@@ -14,7 +14,7 @@ handoff_mode        = $(word 1,$(subst _, ,$(1)))
 handoff_corner      = $(word 2,$(subst _, ,$(1)))
 
 SLICE_HANDOFF_MACROS = $(HANDOFF_LIB_DIR)/fakeram_256x64.lib
-TOP_HANDOFF_MACROS   = $(HANDOFF_LIB_DIR)/fakeregfile_128x64.lib $(SLICE_VIEWS)/amo_slice_$(2).lib
+TOP_HANDOFF_MACROS   = $(HANDOFF_LIB_DIR)/fakeregfile_128x64.lib $(SLICE_VIEWS)/amo_slice_$(1).lib
 
 HANDOFF_STEMS     = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SLICE_SDC = $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_WORK)/amo_slice_$(stem).sdc)
@@ -42,7 +42,7 @@ $(HANDOFF_WORK)/amo_top_%.sdc: $(TOP_FINAL_ODB) $(AMO_ROOT)/flow/lib/handoff_sdc
 	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=$(AMO_ROOT)/flow/lib/handoff_sdc.tcl \
 	  RUN_LOG_NAME_STEM=handoff_sdc_$* HANDOFF_LEVEL=amo_top HANDOFF_MODE=$(call handoff_mode,$*) \
 	  HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_SDC=$@ \
-	  HANDOFF_MACRO_LIBS='$(call TOP_HANDOFF_MACROS,,$(call handoff_corner,$*))' \
+	  HANDOFF_MACRO_LIBS='$(call TOP_HANDOFF_MACROS,$(call handoff_corner,$*))' \
 	  HANDOFF_ODB=$(TOP_FINAL_ODB) HANDOFF_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef > /dev/null
 	test -s $@
 
@@ -63,7 +63,7 @@ $(HANDOFF_WORK)/amo_slice_%.libs:
 
 $(HANDOFF_WORK)/amo_top_%.libs:
 	mkdir -p $(HANDOFF_WORK)
-	list=$$($(TOP_ORFS) print-$(call handoff_corner_list,$*)); echo "$${list#*: } $(call TOP_HANDOFF_MACROS,,$*)" > $@
+	list=$$($(TOP_ORFS) print-$(call handoff_corner_list,$*)); echo "$${list#*: } $(call TOP_HANDOFF_MACROS,$*)" > $@
 	grep -q '\.lib' $@
 
 # The result lines go to NAME.readback only when the read-back passes.

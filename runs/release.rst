@@ -138,6 +138,9 @@ an empty HOME.
 
 The views were not used in a chip-level placement, timing or GDS merge. No
 capture mode was timed and no ATPG was run. ``make signoff`` was not run
-again on the commits after 7478b4c, which change only documents and
-records. The trunk share stays below its target, as listed in
+again on the commits after 7478b4c. Those change documents and records,
+and one commit folds the hand-off constraint writer's tree-constraint lines
+into ``read_built_tree_sdc``. That writer was run again on the R3 databases
+for all twelve modes and corners, and each SDC was the same byte for byte as
+R3's; the two hand-off cases failed as they must. The trunk share stays below its target, as listed in
 signoff/pending.

@@ -21,11 +21,9 @@ read_spef $::env(HANDOFF_SPEF)
 # Tied clock-gate enables are marked don't-care, as in the flow. OpenSTA
 # passes no clock edge through a gate whose enable is a constant, so without
 # the marks the registers behind the always-enabled gates go untimed.
-source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
-set ::clock_tree_built 1
+source [file join $::env(FLOW_LIB) built_tree.tcl]
 set ::env(SIGNOFF_MODE) $mode
-read_sdc [file join $::env(FLOW_LIB) .. .. constraints ${level}_$mode.sdc]
-set_propagated_clock [all_clocks]
+read_built_tree_sdc [file join $::env(FLOW_LIB) .. .. constraints ${level}_$mode.sdc]
 
 set written $out.written
 write_sdc -no_timestamp -digits 3 $written

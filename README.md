@@ -23,7 +23,9 @@ clean checkout with an empty build folder, and every figure below comes
 from that one build: the whole `signoff` run of each level on its ECO
 result, the project's own checks (`make checks`) on the same databases, and
 the hand-off views in build/handoff (`make handoff`). The commits after it
-change only the documents and the run records. The SRAM models are
+change the documents and the run records, and one fold in the hand-off
+constraint writer, which regenerated all twelve SDC files of R3 byte for
+byte. The SRAM models are
 typical-only, so every timing figure is an estimate. Every run is listed in
 the run table (runs/runs.rst), and R3 is recorded in runs/release.rst.
 
