@@ -19,13 +19,18 @@ TOP_ECO_HOLD_MARGIN   ?= 8
 TOP_ECO_CLOCK_SLEW    ?= 45
 
 # The top's GDS takes the slice's own ECO layout.
-TOP_ECO_SLICE_GDS ?= $(SLICE_ECO_RESULTS)/6_final.gds
+TOP_ECO_SLICE_GDS  ?= $(SLICE_ECO_RESULTS)/6_final.gds
+SLICE_ECO_GDS_ARGS  =
+TOP_ECO_GDS_ARGS    = SLICE_GDS=$(TOP_ECO_SLICE_GDS)
 
 ECO_BASE_FILES = $(addprefix 6_final.,odb spef sdc)
+ECO_LOG_LINES  = FLW-1201\|FLW-1207\|FLW-1209\|FLW-121[0-3]\|FLW-122[0-9]\|FLW-123[0-9]
 
-# The check reads the final layout and its SPEF one corner a session, with the
-# committed functional SDC, and fails on any limit or slack that it misses.
+# The check reads the final layout and its SPEF one mode and corner a session,
+# with the committed SDC of the mode, and fails on any limit or slack that it
+# misses in either mode.
 ECO_CHECK       = $(FLOW_REPOSITORY)/scripts/check_eco.tcl
+ECO_CHECK_LOGS  = func_slow.log func_fast.log shift_slow.log shift_fast.log
 ECO_CHECK_CASES = $(FLOW_REPOSITORY)/tests/cases/eco
 
 SLICE_ECO_RUN = $(SLICE_RUN) FLOW_VARIANT=eco
@@ -37,85 +42,54 @@ TOP_ECO_RUN   = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -C $(TOP_WOR
         slice-eco-clean top-eco-clean
 
 # ------------------------------------------------------------------------------
-# Slice
+# Targets of one level
 # ------------------------------------------------------------------------------
-slice-eco: $(SLICE_ECO_RESULTS)/6_final.gds
+#   $(call eco_level,PREFIX,TARGET,DESIGN), as in SLICE,slice,amo_slice
+define eco_level
+$(2)-eco: $$($(1)_ECO_RESULTS)/6_final.gds
 
-$(SLICE_ECO_RESULTS)/6_1_fill.odb: $(addprefix $(SLICE_RESULTS)/,$(ECO_BASE_FILES)) \
-                                   $(FLOW_REPOSITORY)/flow/amo_slice/eco.tcl $(FLOW_REPOSITORY)/flow/lib/eco_repair.tcl
-	rm -f $@
-	$(SLICE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/amo_slice/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_ODB=$(SLICE_RESULTS)/6_final.odb ECO_SPEF=$(SLICE_RESULTS)/6_final.spef \
-	  ECO_SDC=$(SLICE_RESULTS)/6_final.sdc ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-	  ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW)
-	test -s $@
+$$($(1)_ECO_RESULTS)/6_1_fill.odb: $$(addprefix $$($(1)_RESULTS)/,$$(ECO_BASE_FILES)) \
+                                   $$(FLOW_REPOSITORY)/flow/$(3)/eco.tcl $$(FLOW_REPOSITORY)/flow/lib/eco_repair.tcl
+	rm -f $$@
+	$$($(1)_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$$(FLOW_REPOSITORY)/flow/$(3)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco ECO_ODB=$$($(1)_RESULTS)/6_final.odb ECO_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	  ECO_SDC=$$($(1)_RESULTS)/6_final.sdc ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) \
+	  ECO_CLOCK_SLEW=$$($(1)_ECO_CLOCK_SLEW)
+	test -s $$@
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_1_fill.odb
-	cp $(SLICE_ECO_RESULTS)/6_1_fill.sdc $(SLICE_ECO_RESULTS)/6_final.sdc
-	$(SLICE_ORFS) FLOW_VARIANT=eco do-6_report
-	$(MAKE) --no-print-directory -C $(FLOW_REPOSITORY) slice-eco-check
-	$(SLICE_ORFS) FLOW_VARIANT=eco do-gds
-	@grep -h "FLW-1201\|FLW-1207\|FLW-1209\|FLW-121[0-3]\|FLW-122[0-9]" $(SLICE_ECO_LOGS)/6_eco.log
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_ECO_RESULTS)/6_1_fill.odb
+	cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_final.sdc
+	$$($(1)_ORFS) FLOW_VARIANT=eco do-6_report $$($(1)_ECO_GDS_ARGS)
+	$$(MAKE) --no-print-directory -C $$(FLOW_REPOSITORY) $(2)-eco-check
+	$$($(1)_ORFS) FLOW_VARIANT=eco do-gds $$($(1)_ECO_GDS_ARGS)
+	@grep -h "$$(ECO_LOG_LINES)" $$($(1)_ECO_LOGS)/6_eco.log
 
 # The views and checks ask for the database, which comes with the GDS.
-$(SLICE_ECO_RESULTS)/6_final.odb: $(SLICE_ECO_RESULTS)/6_final.gds
-	test -s $@
+$$($(1)_ECO_RESULTS)/6_final.odb: $$($(1)_ECO_RESULTS)/6_final.gds
+	test -s $$@
 
-slice-eco-check:
-	status=0; for corner in slow fast; do \
-	  $(SLICE_ECO_RUN) RUN_SCRIPT=$(ECO_CHECK) RUN_LOG_NAME_STEM=6_eco_check_$$corner ECO_CHECK_CORNER=$$corner \
-	    CHECK_ODB=$(SLICE_ECO_RESULTS)/6_final.odb CHECK_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef > /dev/null || status=1; \
-	done; \
-	grep -h '^CHECK' $(SLICE_ECO_LOGS)/6_eco_check_slow.log $(SLICE_ECO_LOGS)/6_eco_check_fast.log \
-	  | tee $(SLICE_ECO_REPORTS)/6_eco_check.rpt || status=1; \
-	exit $$status
+$(2)-eco-check:
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  $$($(1)_ECO_RUN) RUN_SCRIPT=$$(ECO_CHECK) RUN_LOG_NAME_STEM=6_eco_check_$$$${mode}_$$$$corner \
+	    ECO_CHECK_MODE=$$$$mode ECO_CHECK_CORNER=$$$$corner CHECK_ODB=$$($(1)_ECO_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$$($(1)_ECO_RESULTS)/6_final.spef > /dev/null || status=1; \
+	done; done; \
+	grep -h '^CHECK' $$(addprefix $$($(1)_ECO_LOGS)/6_eco_check_,$$(ECO_CHECK_LOGS)) \
+	  | tee $$($(1)_ECO_REPORTS)/6_eco_check.rpt || status=1; \
+	exit $$$$status
 
 # The check must be seen to fail on each case in tests/cases/eco.
-slice-eco-check-cases:
-	ORFS_RUN='$(SLICE_ECO_RUN) CHECK_SPEF=$(SLICE_ECO_RESULTS)/6_final.spef' \
-	  bash $(FLOW_REPOSITORY)/flow/lib/check_cases.sh $(ECO_CHECK) $(ECO_CHECK_CASES) \
-	  $(SLICE_ECO_RESULTS)/6_final.odb final $(SLICE_WORK)/cases/eco
+$(2)-eco-check-cases:
+	ORFS_RUN='$$($(1)_ECO_RUN) CHECK_SPEF=$$($(1)_ECO_RESULTS)/6_final.spef' \
+	  bash $$(FLOW_REPOSITORY)/flow/lib/check_cases.sh $$(ECO_CHECK) $$(ECO_CHECK_CASES) \
+	  $$($(1)_ECO_RESULTS)/6_final.odb final $$($(1)_WORK)/cases/eco
 
-slice-eco-clean:
-	rm -rf $(SLICE_ECO_RESULTS) $(SLICE_ECO_REPORTS) $(SLICE_ECO_LOGS) $(SLICE_WORK)/objects/asap7/amo_slice/eco
+$(2)-eco-clean:
+	rm -rf $$($(1)_ECO_RESULTS) $$($(1)_ECO_REPORTS) $$($(1)_ECO_LOGS) $$($(1)_WORK)/objects/asap7/$(3)/eco
+endef
 
-# ------------------------------------------------------------------------------
-# Top
-# ------------------------------------------------------------------------------
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+$(eval $(call eco_level,SLICE,slice,amo_slice))
+$(eval $(call eco_level,TOP,top,amo_top))
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(addprefix $(TOP_RESULTS)/,$(ECO_BASE_FILES)) \
-                                 $(AMO_ROOT)/flow/amo_top/eco.tcl $(AMO_ROOT)/flow/lib/eco_repair.tcl
-	rm -f $@
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  ECO_SDC=$(TOP_RESULTS)/6_final.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW)
-	test -s $@
-
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_SLICE_GDS)
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report SLICE_GDS=$(TOP_ECO_SLICE_GDS)
-	$(MAKE) --no-print-directory -C $(AMO_ROOT) top-eco-check
-	$(TOP_ORFS) FLOW_VARIANT=eco do-gds SLICE_GDS=$(TOP_ECO_SLICE_GDS)
-	@grep -h "FLW-1201\|FLW-1207\|FLW-1209\|FLW-121[0-3]\|FLW-1227\|FLW-123[0-9]" $(TOP_ECO_LOGS)/6_eco.log
-
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.gds
-	test -s $@
-
-top-eco-check:
-	status=0; for corner in slow fast; do \
-	  $(TOP_ECO_RUN) RUN_SCRIPT=$(ECO_CHECK) RUN_LOG_NAME_STEM=6_eco_check_$$corner ECO_CHECK_CORNER=$$corner \
-	    CHECK_ODB=$(TOP_ECO_RESULTS)/6_final.odb CHECK_SPEF=$(TOP_ECO_RESULTS)/6_final.spef > /dev/null || status=1; \
-	done; \
-	grep -h '^CHECK' $(TOP_ECO_LOGS)/6_eco_check_slow.log $(TOP_ECO_LOGS)/6_eco_check_fast.log \
-	  | tee $(TOP_ECO_REPORTS)/6_eco_check.rpt || status=1; \
-	exit $$status
-
-top-eco-check-cases:
-	ORFS_RUN='$(TOP_ECO_RUN) CHECK_SPEF=$(TOP_ECO_RESULTS)/6_final.spef' \
-	  bash $(AMO_ROOT)/flow/lib/check_cases.sh $(ECO_CHECK) $(ECO_CHECK_CASES) \
-	  $(TOP_ECO_RESULTS)/6_final.odb final $(TOP_WORK)/cases/eco
-
-top-eco-clean:
-	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS) $(TOP_ECO_LOGS) $(TOP_WORK)/objects/asap7/amo_top/eco
+# Top GDS after the slice's
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_SLICE_GDS)

@@ -5,21 +5,26 @@
 source [file join [file dirname [info script]] check_common.tcl]
 
 set level  [check_env DESIGN_NAME]
+set mode   [check_env ECO_CHECK_MODE]
 set corner [check_env ECO_CHECK_CORNER]
 set odb    [check_file eco_inputs [check_env CHECK_ODB]]
 set spef   [check_file eco_inputs [check_env CHECK_SPEF]]
-set sdc    [file normalize [file join [file dirname [info script]] .. constraints ${level}_func.sdc]]
+set sdc    [file normalize [file join [file dirname [info script]] .. constraints ${level}_$mode.sdc]]
 if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
   set sdc $::env(CHECK_SDC)
 }
-check_file eco_inputs $sdc
+if {$mode ni {func shift}} {
+  check eco_inputs false "mode $mode" "func or shift"
+  check_finish
+}
 if {$corner ni {slow fast}} {
   check eco_inputs false "corner $corner" "slow or fast"
   check_finish
 }
+check_file eco_inputs $sdc
 
 # ------------------------------------------------------------------------------
-# One corner, extracted parasitics
+# One mode and corner, extracted parasitics
 # ------------------------------------------------------------------------------
 source $::env(PLATFORM_TCL)
 source [file join $::env(FLOW_LIB) corner_libraries.tcl]
@@ -33,9 +38,15 @@ foreach library [concat [corner_libraries $corner] $::env(ADDITIONAL_LIBS) $view
 read_db $odb
 read_spef $spef
 
+# In shift, test_mode holds every clock gate open through its SE pin, and
+# OpenSTA passes no edge through a gate with a constant enable. Those pins are
+# marked don't-care, as the tied enables are, so that every register is timed.
 source [file join $::env(FLOW_LIB) clock_gate_constants.tcl]
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+}
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -79,7 +90,7 @@ if {[llength $unparsed] || $counted != [llength $listed]} {
     [lrange $unparsed 0 4]" "report_parasitic_annotation read"
   check_finish
 }
-check eco_parasitics [expr {![llength $unannotated]}] "$corner: [llength $unannotated] drivers with\
+check eco_parasitics [expr {![llength $unannotated]}] "$mode $corner: [llength $unannotated] drivers with\
   loads not annotated [lrange $unannotated 0 9] and [expr {$counted - [llength $unannotated]}] without loads" "0"
 
 # ------------------------------------------------------------------------------
@@ -134,7 +145,7 @@ foreach row [eco_limit_rows $violator_text] {
     lappend unparsed $pin
   }
 }
-check eco_limits_report [expr {![llength $unparsed]}] "$corner: [llength $unparsed] unparsed lines\
+check eco_limits_report [expr {![llength $unparsed]}] "$mode $corner: [llength $unparsed] unparsed lines\
   [lrange $unparsed 0 4]" "every line read"
 foreach {name unit} {eco_slew ps eco_capacitance fF eco_fanout loads} {
   set count [dict get $counts $name]
@@ -143,20 +154,26 @@ foreach {name unit} {eco_slew ps eco_capacitance fF eco_fanout loads} {
     lassign [dict get $worst $name] slack pin
     set figure "worst slack $slack $unit at $pin"
   }
-  check $name [expr {$count == 0}] "$corner: $count violations, $figure" "0"
+  check $name [expr {$count == 0}] "$mode $corner: $count violations, $figure" "0"
 }
 
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
+# A mode in which no path is timed reports an infinite slack.
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+set timed [expr {abs($setup) < 1e6 && abs($hold) < 1e6}]
+check eco_paths $timed "$mode $corner: setup [format %.3g $setup] ps, hold [format %.3g $hold] ps" "timed paths"
+if {!$timed} {
+  check_finish
+}
 if {$corner eq "slow"} {
-  check eco_setup [expr {$setup >= 0}] "slow: setup [format %.1f $setup] ps" "at least 0"
-  puts "ECO hold at slow [format %.1f $hold] ps"
+  check eco_setup [expr {$setup >= 0}] "$mode slow: setup [format %.1f $setup] ps" "at least 0"
+  puts "ECO hold in $mode at slow [format %.1f $hold] ps"
 } else {
-  check eco_hold [expr {$hold >= 0}] "fast: hold [format %.1f $hold] ps" "at least 0"
-  puts "ECO setup at fast [format %.1f $setup] ps"
+  check eco_hold [expr {$hold >= 0}] "$mode fast: hold [format %.1f $hold] ps" "at least 0"
+  puts "ECO setup in $mode at fast [format %.1f $setup] ps"
 }
 report_checks -path_delay max -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -group_path_count 3 -format end -digits 1

@@ -9,6 +9,11 @@ import sys
 SECTIONS = ("*CONN", "*CAP", "*RES")
 UNIT_KEYS = ("*DIVIDER", "*DELIMITER", "*BUS_DELIMITER",
              "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT")
+# The sections of the header that each part may open, in file order
+OPENINGS = {"header": {"*NAME_MAP": "names", "*PORTS": "ports"},
+            "names":  {"*PORTS": "ports"},
+            "ports":  {}}
+LABELS = {"names": "name map", "ports": "port"}
 # Sub-node numbers of a joined slice side start at a multiple of this.
 NODE_STRIDE = 10 ** 6
 
@@ -53,41 +58,27 @@ class Spef:
                 key = fields[0]
 
                 # Header, name map and ports
-                if state == "header":
-                    if key == "*NAME_MAP":
-                        state = "names"
-                        continue
-                    if key == "*PORTS":
-                        state = "ports"
+                if state != "nets":
+                    if key in OPENINGS[state]:
+                        state = OPENINGS[state][key]
                         continue
                     if key == "*D_NET":
                         state = "nets"
-                    else:
+                    elif state == "header":
                         self.header.append(line.rstrip("\n"))
                         if key in UNIT_KEYS:
                             self.units[key] = " ".join(fields[1:])
                         elif key == "*DESIGN":
                             self.design = fields[1].strip('"')
                         continue
-                if state == "names":
-                    if key == "*PORTS":
-                        state = "ports"
-                        continue
-                    if key == "*D_NET":
-                        state = "nets"
-                    elif len(fields) == 2 and key[0] == "*" and key[1:].isdigit():
+                    elif state == "names" and len(fields) == 2 and key[0] == "*" and key[1:].isdigit():
                         self.names[int(key[1:])] = fields[1]
                         continue
-                    else:
-                        self.fail(number, f"unexpected name map line: {line.strip()}")
-                if state == "ports":
-                    if key == "*D_NET":
-                        state = "nets"
-                    elif len(fields) >= 2:
+                    elif state == "ports" and len(fields) >= 2:
                         self.ports.append(line.rstrip("\n"))
                         continue
                     else:
-                        self.fail(number, f"unexpected port line: {line.strip()}")
+                        self.fail(number, f"unexpected {LABELS[state]} line: {line.strip()}")
 
                 # Nets
                 if key == "*D_NET":

@@ -24,13 +24,20 @@ proc eco_load {odb spef sdc} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc eco_report {label} {
+# The static inputs named are held at 0 for the report alone.
+proc eco_report {label {static_inputs {}}} {
+  if {[llength $static_inputs]} {
+    set_case_analysis 0 [get_ports $static_inputs]
+  }
   utl::info FLW 1201 "eco $label: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
     hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
   foreach corner $::env(CORNERS) {
     report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 1
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
+  if {[llength $static_inputs]} {
+    unset_case_analysis [get_ports $static_inputs]
+  }
 }
 
 # 1 when hold is under the margin or a leaf is slow.
@@ -47,9 +54,38 @@ proc eco_write_unchanged_unless_needed {slow_leaves} {
   }
   utl::info FLW 1227 "eco: hold above $::env(ECO_HOLD_MARGIN) ps and no clock pin above\
     $::env(ECO_CLOCK_SLEW) ps, $::env(DESIGN_NAME) is written unchanged"
+  eco_write
+  exit
+}
+
+proc eco_write {} {
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
+}
+
+# ------------------------------------------------------------------------------
+# Opening
+# ------------------------------------------------------------------------------
+# Loads and reports the routed level, and ends the session where nothing
+# needs repair. Otherwise the fillers come out and incremental global routing
+# starts. Returns the count of M6 obstructions, the slow leaves, and the
+# cells and nets before the repair.
+proc eco_open {sdc {static_inputs {}}} {
+  eco_load $::env(ECO_ODB) $::env(ECO_SPEF) $sdc
+  set bands [eco_obstructions M6]
+  if {!$bands} {
+    utl::error FLW 1221 "eco: no M6 routing obstruction in $::env(ECO_ODB)"
+  }
+  eco_report before $static_inputs
+
+  set slow_leaves [eco_slow_leaves $::env(ECO_CLOCK_SLEW)]
+  eco_write_unchanged_unless_needed $slow_leaves
+
+  remove_fillers
+  set cells [eco_cells]
+  set nets  [eco_nets]
+  global_route -start_incremental
+  return [list $bands $slow_leaves $cells $nets]
 }
 
 # ------------------------------------------------------------------------------
@@ -464,3 +500,12 @@ proc eco_route_and_verify {bands} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Fill and write
+# ------------------------------------------------------------------------------
+proc eco_fill_and_write {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  eco_write
+}
