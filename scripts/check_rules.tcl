@@ -218,7 +218,313 @@ if {![llength $trunk_nets]} {
   }
 }
 
-# Double spacing comes from the flow's non-default rule on each trunk net.
+# ------------------------------------------------------------------------------
+# Trunk spacing: drawn trunk shapes against double the minimum spacing
+# ------------------------------------------------------------------------------
+proc microns {value} {
+  return [format %.3f [expr {double($value) / $::dbu}]]
+}
+
+set ::via_boxes {}
+proc via_boxes {via x y layers} {
+  if {![dict exists $::via_boxes $via]} {
+    set relative {}
+    foreach box [$via getBoxes] {
+      lappend relative [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set ::via_boxes $via $relative
+  }
+  set boxes {}
+  foreach box [dict get $::via_boxes $via] {
+    lassign $box layer xlo ylo xhi yhi
+    if {$layer in $layers} {
+      lappend boxes [list $layer [expr {$x + $xlo}] [expr {$y + $ylo}] [expr {$x + $xhi}] [expr {$y + $yhi}]]
+    }
+  }
+  return $boxes
+}
+
+# The path iterator gives each segment at its rule's width with its end
+# extensions, and each via, but it skips patches. The offsets of a patch are
+# read from the raw wire, where they follow opcode 14 (RECT), and apply to
+# the decoder's point at that patch.
+set ::path_iterator [odb::dbWirePathItr]
+set ::path          [odb::dbWirePath]
+set ::path_shape    [odb::dbWirePathShape]
+proc wire_rectangles {net layers} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set boxes {}
+  $::path_iterator begin $wire
+  while {[$::path_iterator getNextPath $::path]} {
+    while {[$::path_iterator getNextShape $::path_shape]} {
+      set shape [$::path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend boxes {*}[via_boxes $via {*}[$shape getViaXY] $layers]
+      } elseif {[set layer [[$shape getTechLayer] getName]] in $layers} {
+        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  set patches {}
+  set wanted  0
+  $::decoder begin $wire
+  while {[set opcode [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_RECT} {
+      set layer [[$::decoder getLayer] getName]
+      lappend patches [list $layer {*}[lrange [$::decoder getPoint] 0 1]]
+      if {$layer in $layers} {
+        set wanted 1
+      }
+    }
+  }
+  if {!$wanted} {
+    return $boxes
+  }
+  set offsets {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend offsets [list [$wire getData $index] [$wire getData [incr index]] \
+                            [$wire getData [incr index]] [$wire getData [incr index]]]
+    }
+  }
+  if {[llength $offsets] != [llength $patches]} {
+    check rules/$::level/trunk_spacing false \
+      "[$net getName] has [llength $patches] patches decoded and [llength $offsets] in its raw wire" \
+      "every drawn shape read"
+    check_finish
+  }
+  foreach patch $patches offset $offsets {
+    lassign $patch layer x y
+    lassign $offset x1 y1 x2 y2
+    if {$layer in $layers} {
+      lappend boxes [list $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
+                                 [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+    }
+  }
+  return $boxes
+}
+
+# Other shapes go into tiles of one micron per layer. A blockage is kept
+# apart from the verdict, since it is not drawn.
+set tile $dbu
+set ::others {}
+proc index_shape {layer xlo ylo xhi yhi net label {drawn 1}} {
+  set id [llength $::others]
+  lappend ::others [list $xlo $ylo $xhi $yhi $net $label $drawn]
+  for {set x [expr {$xlo / $::tile}]} {$x <= $xhi / $::tile} {incr x} {
+    for {set y [expr {$ylo / $::tile}]} {$y <= $yhi / $::tile} {incr y} {
+      lappend ::tiles($layer,$x,$y) $id
+    }
+  }
+}
+
+set limits {}
+foreach layer $trunk_layers {
+  dict set limits $layer [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+}
+set limit_text {}
+set reach_text {}
+dict for {layer limit} $limits {
+  lappend limit_text "[microns $limit] um on $layer"
+  lappend reach_text "[microns [expr {2 * $limit}]] um on $layer"
+}
+set limit_text "at least [join $limit_text {, }]"
+
+# Wires, vias and patches of every net, special wires
+set trunk_names  {}
+foreach net $trunk_nets {
+  dict set trunk_names [$net getName] 1
+}
+set trunk_shapes {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  foreach box [wire_rectangles $net $trunk_layers] {
+    index_shape {*}$box $name "net $name"
+    if {[dict exists $trunk_names $name]} {
+      lappend trunk_shapes [list {*}$box $name]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        set boxes [via_boxes $via {*}[$sbox getViaXY] $trunk_layers]
+      } elseif {[[$sbox getTechLayer] getName] in $trunk_layers} {
+        set boxes [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+      } else {
+        set boxes {}
+      }
+      foreach box $boxes {
+        index_shape {*}$box $name "special net $name"
+      }
+    }
+  }
+}
+
+# Pins and obstructions of cells, macros and slices
+set master_drawn {}
+set instance_shapes [odb::dbInstShapeItr 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $master_drawn $master]} {
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    set drawn 0
+    foreach box $boxes {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $trunk_layers} {
+        set drawn 1
+        break
+      }
+    }
+    dict set master_drawn $master $drawn
+  }
+  if {![dict get $master_drawn $master]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] in $trunk_layers} {
+        index_shape [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+          $name "pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+
+  # The shape iterator places one shape for each obstruction box but reports
+  # no end, so it is stepped once for each box of the master.
+  $instance_shapes begin $inst $::odb::dbInstShapeItr_OBSTRUCTIONS
+  foreach box [$master getObstructions] {
+    set shape [$instance_shapes next]
+    set layer [$shape getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] in $trunk_layers} {
+      index_shape [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+        "" "obstruction of [$inst getName]"
+    }
+  }
+}
+
+# Block pins and routing blockages
+foreach bterm [$block getBTerms] {
+  set name [expr {[$bterm getNet] eq "NULL" ? "" : [[$bterm getNet] getName]}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $trunk_layers} {
+        index_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          $name "port [$bterm getName]"
+      }
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $trunk_layers} {
+    index_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      "" "routing blockage" 0
+  }
+}
+
+# Nearest shape of another net to each trunk shape
+set offenders     {}
+set worst         {}
+set near_blockage 0
+foreach shape $trunk_shapes {
+  lassign $shape layer xlo ylo xhi yhi net
+  set limit   [dict get $limits $layer]
+  set reach   [expr {2 * $limit}]
+  set nearest [expr {$reach * $reach + 1}]
+  set against ""
+  set blockage_nearest $nearest
+  for {set x [expr {($xlo - $reach) / $tile}]} {$x <= ($xhi + $reach) / $tile} {incr x} {
+    for {set y [expr {($ylo - $reach) / $tile}]} {$y <= ($yhi + $reach) / $tile} {incr y} {
+      if {![info exists tiles($layer,$x,$y)]} {
+        continue
+      }
+      foreach id $tiles($layer,$x,$y) {
+        lassign [lindex $others $id] other_xlo other_ylo other_xhi other_yhi other_net label drawn
+        if {$other_net eq $net} {
+          continue
+        }
+        set dx [expr {max(0, $other_xlo - $xhi, $xlo - $other_xhi)}]
+        set dy [expr {max(0, $other_ylo - $yhi, $ylo - $other_yhi)}]
+        set gap [expr {$dx * $dx + $dy * $dy}]
+        if {!$drawn} {
+          set blockage_nearest [expr {min($blockage_nearest, $gap)}]
+        } elseif {$gap < $nearest} {
+          set nearest $gap
+          set against "$label ([microns $other_xlo] [microns $other_ylo] [microns $other_xhi] [microns $other_yhi])"
+        }
+      }
+    }
+  }
+  if {$blockage_nearest < $limit * $limit} {
+    incr near_blockage
+  }
+  if {$against eq ""} {
+    continue
+  }
+  set spacing [expr {sqrt($nearest)}]
+  set entry [list [expr {$spacing - $limit}] $layer [microns $spacing] [microns $limit] $net \
+    "[microns $xlo] [microns $ylo] [microns $xhi] [microns $yhi]" $against]
+  if {![llength $worst] || [lindex $entry 0] < [lindex $worst 0]} {
+    set worst $entry
+  }
+  if {$nearest < $limit * $limit} {
+    lappend offenders $entry
+  }
+}
+
+if {![llength $trunk_nets]} {
+  check rules/$level/trunk_spacing false "no trunk net found" $limit_text
+} elseif {!$routed} {
+  check rules/$level/trunk_spacing false "not routed, [llength $trunk_nets] trunk nets" $limit_text
+} elseif {![llength $trunk_shapes]} {
+  check rules/$level/trunk_spacing false "no trunk shape on [join $trunk_layers { or }]" $limit_text
+} else {
+  if {[llength $worst]} {
+    lassign $worst margin layer spacing limit net box against
+    set worst_text "worst $spacing um on $layer, $net at ($box) against $against"
+  } else {
+    set worst_text "no other shape within [join $reach_text { or }]"
+  }
+  check rules/$level/trunk_spacing [expr {![llength $offenders]}] \
+    "[llength $offenders] of [llength $trunk_shapes] trunk shapes below double spacing, $worst_text" \
+    $limit_text
+  puts "trunk spacing is measured from each drawn trunk wire, via and patch on [join $trunk_layers { and }]\
+    to the nearest wire, via, patch, special wire, pin or obstruction of another net within\
+    [join $reach_text { or }]."
+  puts "trunk spacing: shapes that face each other count their edge-to-edge gap over any run length,\
+    however short. Shapes that meet only corner to corner count their straight-line gap. A wire end\
+    is measured from its drawn extension."
+  puts "trunk shapes nearer than double spacing to a routing blockage, which is not drawn and not\
+    counted: $near_blockage"
+  if {[llength $offenders]} {
+    puts "trunk shapes below double spacing, furthest below first (um, boxes as xlo ylo xhi yhi):"
+    foreach entry [lrange [lsort -real -index 0 $offenders] 0 9] {
+      lassign $entry margin layer spacing limit net box against
+      puts "  $layer $spacing of $limit  $net ($box)  against $against"
+    }
+  }
+}
+
+# The rule the router was given
 set without_rule {}
 foreach net $trunk_nets {
   set rule [$net getNonDefaultRule]
@@ -226,9 +532,9 @@ foreach net $trunk_nets {
     lappend without_rule [$net getName]
   }
 }
-check rules/$level/trunk_spacing [expr {[llength $trunk_nets] > 0 && ![llength $without_rule]}] \
+check rules/$level/trunk_rule [expr {[llength $trunk_nets] > 0 && ![llength $without_rule]}] \
   [string trim "[llength $without_rule] of [llength $trunk_nets] trunk nets without CLOCK_TRUNK [lrange $without_rule 0 4]"] \
-  "double spacing on every trunk net"
+  "the double-spacing rule on every trunk net"
 
 # ------------------------------------------------------------------------------
 # Padding: a free site on each side of flops and five-pin cells
