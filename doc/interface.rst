@@ -146,8 +146,8 @@ The test ports are listed below. In functional operation ``test_mode`` and
    =====================  =====  =====  ==================================================
    ``test_mode``          in     1      1 in scan modes: every clock gate open, SRAMs idle
    ``scan_en``            in     1      1 during scan shift
-   ``scan_in``            in     27     scan chain inputs
-   ``scan_out``           out    27     scan chain outputs
+   ``scan_in``            in     28     scan chain inputs
+   ``scan_out``           out    28     scan chain outputs
    =====================  =====  =====  ==================================================
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and chain k shifts from

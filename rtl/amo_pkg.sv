@@ -27,7 +27,7 @@ package amo_pkg;
 
   // ---- Scan chains ---------------------------------------------------------
   localparam int SLICE_CHAINS  = 6;
-  localparam int TOP_CHAINS    = 3;
+  localparam int TOP_CHAINS    = 4;
   localparam int SCAN_CHAINS   = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -461,7 +461,7 @@ module amo_top
   // ==========================================================================
   // Top-level scan chains
   // ==========================================================================
-  // Chains 24 to 26 hold the top's own registers and are stitched in the
+  // Chains 24 to 27 hold the top's own registers and are stitched in the
   // flow, so they carry nothing in the RTL.
   logic scan_unused;
 

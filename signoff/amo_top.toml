@@ -68,7 +68,7 @@ sdc = ["constraints/amo_top_shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after synthesis and the top's three chains are stitched after placement; functional runs hold test_mode at 0, and scan modes are tested by the project's own shift simulation"
+reason = "scan flip-flops replace the plain ones after synthesis and the top's four chains are stitched after placement; functional runs hold test_mode at 0, and scan modes are tested by the project's own shift simulation"
 
 # ------------------------------------------------------------------------------
 # Routing and power

@@ -6,7 +6,7 @@
 module amo_tb;
   import amo_model_pkg::*;
 
-  localparam int SCAN_CHAINS  = 27;
+  localparam int SCAN_CHAINS  = 28;
   localparam int SPAN         = BITMAP_BITS;
   localparam int SWEEP_CYCLES = 256;
 

@@ -5,7 +5,7 @@
 
 module fourstate_tb;
 
-  localparam int  SCAN_CHAINS  = 27;
+  localparam int  SCAN_CHAINS  = amo_pkg::SCAN_CHAINS;
   localparam real CORE_PERIOD  = 1.25;
   // Both minimum lengths at once, since 8 core_clk edges hold 4 cfg_clk edges
   localparam int  CORE_RESET   = 8;

@@ -1,8 +1,9 @@
 # ==============================================================================
 # scan_stitch.tcl : stitch the top's own scan chains by location
 # ==============================================================================
-# Chain 24 holds the top's cfg_clk flip-flops, chains 25 and 26 the core_clk
-# flip-flops of the north and south halves, so no chain mixes the clocks.
+# The top's chains take the scan ports that the RTL leaves without a load. The
+# first holds the cfg_clk flip-flops, and the core_clk flip-flops are cut by
+# height into parts of equal count, one a chain, so no chain mixes the clocks.
 # SDFH has only QN, so every stage inverts the shifted data.
 
 set block  [ord::get_db_block]
@@ -58,12 +59,33 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------------------
-set core [lsort -integer -index 2 [dict get $flops core_clk]]
-set half [expr {[llength $core] / 2}]
-set chains [dict create \
-  24 [dict get $flops cfg_clk] \
-  25 [lrange $core $half end] \
-  26 [lrange $core 0 [expr {$half - 1}]]]
+set scan_ports {}
+set free_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    lappend scan_ports $index
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+      lappend free_ports $index
+    }
+  }
+}
+set free_ports [lsort -integer $free_ports]
+set last_port  [expr {[llength $scan_ports] - 1}]
+if {[llength $free_ports] < 2 || [lindex $free_ports end] != $last_port ||
+    [lindex $free_ports 0] != $last_port - [llength $free_ports] + 1} {
+  utl::error FLW 1034 "scan stitch: free scan ports $free_ports are not the last of [llength $scan_ports]"
+}
+
+# Core parts from south to north take the chains from the last port down.
+set core       [lsort -integer -index 2 [dict get $flops core_clk]]
+set core_parts [expr {[llength $free_ports] - 1}]
+set chains     [dict create [lindex $free_ports 0] [dict get $flops cfg_clk]]
+for {set part 0} {$part < $core_parts} {incr part} {
+  set first [expr {$part * [llength $core] / $core_parts}]
+  set last  [expr {($part + 1) * [llength $core] / $core_parts - 1}]
+  dict set chains [lindex $free_ports end-$part] [lrange $core $first $last]
+}
 
 # Serpentine order: bands of rows from south to north, alternating in x.
 proc serpentine {entries band} {
@@ -102,9 +124,6 @@ foreach chain [lsort -integer [dict keys $chains]] {
   if {$head_net eq "NULL"} {
     set head_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $head_port connect $head_net
-  }
-  if {[llength [$head_net getITerms]]} {
-    utl::error FLW 1034 "scan stitch: scan_in\[$chain\] already drives a load"
   }
   set buffer [port_buffer $head_port scan_in_${chain}_buffer $buffer_master]
   [$buffer findITerm A] connect $head_net
