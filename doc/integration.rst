@@ -57,7 +57,9 @@ The folder also holds ``rule_report.txt`` (section 9), ``power_report.txt``
 The LEF abstracts cover every layer that the level routes, from M1 up, over
 the whole outline, except the reserved M6 bands (section 8), which are left
 open. The top's abstract has its signal pins on M4 and M5 and its supply pins
-on M9, and the slice's has its signal pins on M5 and its supply pins on M6.
+on M9. The slice's has its signal pins on M5, its clock pin on M6 (the first
+M6 track of its pin edge, 0.768 um long, opened two tracks round so that the
+top's trunk lands on it from M7) and its supply pins on M6.
 
 The Liberty models are written one corner a session, because with several
 corners loaded the fast model took the slow corner's clock-to-output. No
@@ -110,8 +112,8 @@ centres in the block's own frame, with the origin at its south-west corner.
    west   M4     ``rsp0_*``                                             21  y 179.00 to 186.68 um
    south  M5     ``axil_*``                                            106  x 3.08 to 20.51 um
    south  M5     ``cfg_clk``, ``cfg_rst_n``                              2  x 11.58 and 11.72 um
-   south  M5     ``test_mode``, ``scan_en``, ``scan_in[26:0]``,         56  x 141.76 to 149.68 um
-                 ``scan_out[26:0]``
+   south  M5     ``test_mode``, ``scan_en``, ``scan_in[27:0]``,         58  x 141.61 to 149.82 um
+                 ``scan_out[27:0]``
    --     M9     ``VDD``, ``VSS``                                        2  straps over the block
    =====  =====  ==================================================  =====  ========================
 
@@ -303,7 +305,7 @@ In functional mode ``test_mode`` and ``scan_en`` must be held at 0, and the
 block treats them as static. In scan shift both are 1, both clock ports carry
 the 100 MHz scan clock, and every clock gate is open through its test
 enable. The SRAMs are held idle while ``test_mode`` is 1, so shift never
-writes the bitmap. The block has 27 scan chains, listed below. No chain mixes
+writes the bitmap. The block has 28 scan chains, listed below. No chain mixes
 the two clocks.
 
 .. table:: Scan chains
@@ -313,14 +315,17 @@ the two clocks.
    ==========  =============================  ============  ======================
    0 to 23     520 or 521, six in each slice  ``core_clk``  every second inverting
    24          137, the top's                 ``cfg_clk``   inverting
-   25 and 26   733 each, the top's            ``core_clk``  inverting
+   25 and 26   489 each, the top's            ``core_clk``  inverting
+   27          488, the top's                 ``core_clk``  not inverting
    ==========  =============================  ============  ======================
 
-Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``. The scan flip-flops
-have only an inverted output, so a chain with an odd number of inversions
-gives each bit out complemented. The chains were shifted through in a
-simulation of the final netlists. Only functional mode and scan shift are
-timed. No capture mode is constrained and no ATPG was run.
+Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``. The top's 1,466
+``core_clk`` flip-flops are cut by height into three chains of equal count,
+chain 27 the southmost. The scan flip-flops have only an inverted output, so
+a chain with an odd number of inversions gives each bit out complemented. The
+scan shift check shifts through every chain in a simulation of the final
+netlists. Only functional mode and scan shift are timed. No capture mode is
+constrained and no ATPG was run.
 
 11. Estimates
 =============

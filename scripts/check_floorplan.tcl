@@ -29,6 +29,7 @@ set reserved_layer     M6
 set reserved_period    32
 set reserved_tracks    8
 set signal_pin_layer   M5
+set clock_pin_layer    M6
 set supply_pin_layer   M6
 set top_routing_layer  M6
 set pin_channel_um     14.0
@@ -134,7 +135,8 @@ foreach bterm [$block getBTerms] {
       if {[$box yMin] != [$die yMin]} {
         lappend pin_faults "[$bterm getName] off the south edge"
       }
-      if {$layer ne $signal_pin_layer} {
+      set wanted [expr {[$bterm getName] eq "core_clk" ? $clock_pin_layer : $signal_pin_layer}]
+      if {$layer ne $wanted} {
         lappend pin_faults "[$bterm getName] on $layer"
       }
     }

@@ -32,12 +32,14 @@ set pin_groups {
   {test_mode scan_en scan_in* scan_out*}
 }
 set pin_layer      M5
+set clock_layer    M6
 set track_pitch    0.048
 set track_offset   0.012
 set pin_pitch      [expr {16 * $track_pitch}]
 set group_gap      [expr {48 * $track_pitch}]
 set pin_width      0.024
 set pin_depth      0.192
+set clock_length   0.768
 
 proc ports_matching {block patterns} {
   set names {}
@@ -70,13 +72,30 @@ set placed_pins 0
 foreach names $ordered {
   foreach name $names {
     set track_x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $name -layer $pin_layer -location [list $track_x 0] \
-      -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+    if {$name eq "core_clk"} {
+      set clock_x $track_x
+    } else {
+      place_pin -pin_name $name -layer $pin_layer -location [list $track_x 0] \
+        -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+    }
     incr placed_pins
     set x [expr {$x + $pin_pitch}]
   }
   set x [expr {$x - $pin_pitch + $group_gap}]
 }
+# The clock pin lies on the first M6 track along the edge, so that the
+# block's trunk reaches it from M7 by a via alone. The pin placer puts no
+# pin on a layer parallel to its edge, so the shape is written directly.
+set clock_tech_layer [[[ord::get_db] getTech] findLayer $clock_layer]
+set clock_track [lindex [lsort -integer [[$block findTrackGrid $clock_tech_layer] getGridY]] 0]
+set clock_half  [expr {[$clock_tech_layer getWidth] / 2}]
+set clock_pin   [odb::dbBPin_create [$block findBTerm core_clk]]
+odb::dbBox_create $clock_pin $clock_tech_layer \
+  [expr {round(($clock_x - $clock_length / 2) * $dbu)}] [expr {$clock_track - $clock_half}] \
+  [expr {round(($clock_x + $clock_length / 2) * $dbu)}] [expr {$clock_track + $clock_half}]
+$clock_pin setPlacementStatus FIRM
+incr placed_pins
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {

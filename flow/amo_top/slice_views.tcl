@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 # LEF abstract
 # ------------------------------------------------------------------------------
 # The M6 obstruction is cut open at the reserved bands, which cross the
-# slice from edge to edge.
+# slice from edge to edge, and at the clock pin.
 if {$view eq "lef"} {
   source [file join $::env(FLOW_LIB) reserved_band.tcl]
 
@@ -40,6 +40,25 @@ if {$view eq "lef"} {
   foreach span [reserved_band_spans] {
     lassign $span low high
     lappend bands [list 0 [expr {double($low) / $dbu}] $width [expr {double($high) / $dbu}]]
+  }
+
+  # The clock pin lies on M6 and is opened two tracks round, so that the
+  # block's trunk can land on it from M7.
+  set margin 0.128
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq [lindex [reserved_band_settings] 0]} {
+          lappend bands [list [expr {max(0.0, double([$box xMin]) / $dbu - $margin)}] \
+            [expr {max(0.0, double([$box yMin]) / $dbu - $margin)}] \
+            [expr {min($width, double([$box xMax]) / $dbu + $margin)}] \
+            [expr {min($height, double([$box yMax]) / $dbu + $margin)}]]
+        }
+      }
+    }
   }
 
   set lef $out/amo_slice.lef
