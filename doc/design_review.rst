@@ -228,3 +228,104 @@ below are listed with their fix, cover and status.
        until a new clear completes.
      - ``test=cfg_reset``
      - fixed; the covering runs pass at commit 378f885
+
+3. Review of the slice trunk
+============================
+
+The spine-and-rib trunk of section 9 of the specification changed the
+clocking plan, so it was reviewed with the same method before it was built
+into a release. The reviewer had the requirements and the new clocking
+section only, and worked the cases from the kit's Liberty and LEF figures.
+The eight cases below are listed with their fix and cover. Figures of the
+tree stage are placement estimates of the slice clock report.
+
+.. list-table:: Cases of the trunk review
+   :header-rows: 1
+   :widths: 5 33 7 25 15 15
+
+   * - No.
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T1
+     - An ICGx1 driving 16 registers directly, behind a rib whose far end
+       already has 89 ps of slew, gives 166 ps at the register clock pins at
+       SS and 106 ps at TT, over the 60 ps limit.
+     - high
+     - None in the cells. The model's rib input slew does not occur once the
+       ribs are split (T2). The tree stage gave 42.5 ps at SS and 35.5 ps at
+       TT at the register clock pins, with ICGx1 up to 16 registers and ICGx2
+       up to 24.
+     - slice clock report, tree stage and final layout
+     - measured within the limit
+   * - T2
+     - A rib fed from the spine at one end and up to 110 um long, with 37
+       gates on one BUFx24, has 89 ps of slew at its far gate at SS, and an
+       off-centre rib 131 ps.
+     - high
+     - Each rib is split at the spine into a north and a south net with a
+       driver each, BUFx12 up to 10 gates, BUFx16f up to 18 and BUFx24 above.
+       The unsplit ribs of the first tree stage had 105.8 ps at the far SRAM
+       gate's clock pin.
+     - slice clock report (tree slew), tree stage
+     - fixed
+   * - T3
+     - The plan's 96% took 0.1 um of M2 to M4 a pin. The minimum metal areas
+       make a pin cost at least 0.12 um (0.157 um on an M1 pin), which
+       gives 94.8% of 500 um. The first routed trial reached 91.0% of
+       757.4 um, with 62.6 um of M3 where the router joined the gates of a
+       rib along their column.
+     - medium
+     - Before detailed routing M3 is blocked across each gate's clock pin,
+       inside the gate, except for the band where the via stack lands, the
+       two drivers of a rib stand in the rows next to the spine, and the
+       share is predicted from the pin count at 0.12 to 0.17 um a pin.
+     - rule report, routed slice
+     - see the release record
+   * - T4
+     - The gate's clock leads its registers by the gate delay, so every
+       enable has 149 to 189 ps less than a data path at SS, and a cloned
+       gate spreads one enable over up to three gates.
+     - medium
+     - None in the structure. The clock gating checks are timed and repaired
+       with the rest at the tree stage (+13.1 ps setup after repair on the
+       first trial) and signed off at SS.
+     - setup at SS in both modes, sign-off
+     - measured
+   * - T5
+     - The plan counted about five balancing buffers for the edge branch,
+       while 120 registers at 24 a gate would give five edge gates with five
+       buffers each.
+     - low
+     - The edge leaf gate is not on a rib and is not cloned, so one branch
+       takes the edge balance. The plan gives the measured count.
+     - slice clock report
+     - fixed in the plan
+   * - T6
+     - The corner of the balance was not stated. Balanced at FF, the spread at
+       SS would reach 71 ps, about 100 ps with 5% OCV.
+     - low
+     - The balance reads the latest arrival with slow and fast libraries
+       loaded, which is the slow one, and the plan says so.
+     - slice clock report at FF
+     - fixed in the plan
+   * - T7
+     - A shift path from an early edge register into a late rib register has
+       a hold slack of -24 ps at FF before repair.
+     - low
+     - None in the structure. Hold is repaired with the test inputs free, so
+       shift paths get their buffers, and sign-off times hold in shift mode
+       at FF.
+     - hold at FF in shift mode, sign-off
+     - measured
+   * - T8
+     - A spine row under a reserved M6 band, or a clock pin on a reserved
+       track, would put trunk wire into a band.
+     - low
+     - The spine is a routed net on the free M6 tracks near its row. The
+       bands are the last 8 of each 32 tracks from the die edge, so the
+       clock pin's first track is free.
+     - reserved-track rule, floorplan check
+     - measured

@@ -521,14 +521,61 @@ Below the root gate the entry, slot, sub-bank, configuration and counter
 registers sit behind their own gates, and at the top the ROB groups,
 configuration and counters do the same. Every register in the block is at
 the same gating depth. A group with no enable of its own, the ungated side of
-each slice included, sits behind an always-enabled gate at that depth, so the
-tree builder balances like against like.
+each slice included, sits behind an always-enabled gate at that depth, so
+like is balanced against like.
 
 The trunk is every clock net from a clock pin down to the clock inputs of the
 last gating level. Leaf nets, which drive register clock pins, are not trunk
 and route freely. In each slice the trunk runs on M5 and M6 at double
-spacing, held there by a non-default rule and layer assignment. The targets
-are listed below.
+spacing, held there by a non-default rule and layer assignment.
+
+The slice trunk is a spine with ribs, designed from the gate placement after
+global placement and fixed before the rest of the slice is legalized. Its
+parts are listed below.
+
+.. table:: Slice trunk
+
+   ====================  ==========================================================================
+   Part                  Design
+   ====================  ==========================================================================
+   clock pin             M6, on the first M6 track of the south edge, 0.768 um long
+   root gate             on the spine row between the two middle ribs, driving one BUFx12
+   spine                 M6, one row at the median height of the leaf gates, from the first
+                         to the last rib
+   ribs                  M5, in every second gap between M5 strap pairs (10.8 um apart), each
+                         driven by a buffer on the spine row where it meets the spine, and
+                         split there into a north and a south net with a buffer each where a
+                         half runs over 20 um: BUFx12 for up to 10 gates, BUFx16f for up to
+                         18, BUFx24 above
+   leaf gates            at the centre of their registers, moved onto the nearest rib (the next
+                         one where no row within 20 rows is free), the M2 bar of the clock pin
+                         centred on the rib's M5 track, at least two rows apart along a rib and
+                         clear of the spine row
+   gate clones           a gate with more than 24 registers is cloned by location into gates of
+                         at most 24 on the same enable, and a gate with more than 16 is an ICGx2
+   edge gates            the always-enabled edge root and leaf gates stay beside the pins
+   ====================  ==========================================================================
+
+Each leaf gate then drives its registers directly, so every branch below
+the trunk has one cell level and its latency depends mostly on the gate's
+load. The tree builder is given only the leaf nets. A branch more than 25 ps
+ahead of the latest gets buffers after its gate, 20 ps a stage, and those are
+leaf cells. The arrivals are read with the slow and fast libraries loaded,
+so the balance is made at SS. The edge branch, which skips the spine and
+ribs, takes most of these buffers behind its one gate.
+
+The trunk carries no delay buffer, so its pins are the port, two pins of
+each driver and one clock pin of each gate, about 240 in all. The gates of a
+rib stand in one column, where the router would join neighbours on M3, so
+before detailed routing M3 is blocked across each gate's clock pin bar,
+inside the gate, except for the band where the pin's via stack lands. The
+share on M5 and M6 is then 1 - p c / L for p pins at a cost c each. With
+about 240 pins at 0.16 um each on a trunk of about 770 um it is about 95%,
+so the rule is met with little margin, and the joins and jogs that the
+router still makes near the spine and where a rib's track is taken decide
+it.
+
+The targets are listed below.
 
 .. table:: Clock tree targets
 
@@ -541,7 +588,7 @@ are listed below.
    skew across the block    100 ps
    =======================  =================
 
-At the top the slice clock pins are not left to the tree builder, which
+At the top the slice clock pins, which lie on M6, are not left to the tree builder, which
 balanced them against the top's registers with chains of delay buffers along
 the channel. A buffer beside the ``core_clk`` port drives the top's own tree
 and a buffer at the centre of the four slice clock pins. That buffer drives

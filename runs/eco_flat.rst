@@ -13,7 +13,9 @@ fanout on placement estimates, legalizes only the new and changed cells,
 routes the changed nets incrementally and writes the flow variant ``eco``.
 A check of its own (scripts/check_eco.tcl) then reads the extracted result
 one corner a session and fails on any slew, capacitance or fanout violation,
-negative setup at SS or negative hold at FF. A level with nothing to repair
+negative setup at SS or negative hold at FF. Since release 1.0 it does so in
+both modes, functional and scan shift, and also fails a mode with no timed
+path. A level with nothing to repair
 is written unchanged.
 
 The thin margins of run T8 were read first. Hold at FF was +1.0 ps at

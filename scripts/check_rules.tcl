@@ -211,6 +211,12 @@ if {![llength $trunk_nets]} {
   check rules/$level/trunk_layers [expr {$total > 0 && ![llength $open] && $share >= $trunk_pct}] \
     "[format %.1f $share]% of [um $total] um on [llength $trunk_nets] nets ([join $split {, }] um)[expr {[llength $open] ? "; unrouted [lrange $open 0 4]" : ""}]" \
     "at least $trunk_pct% on [join $trunk_layers { and }]"
+  set pins 0
+  foreach net $trunk_nets {
+    incr pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
+  set off_total [expr {$total - $on_layers}]
+  puts [format "trunk pins: %d, %.3f um off the trunk layers a pin" $pins [expr {$pins ? double($off_total) / $dbu / $pins : 0.0}]]
   set worst [lrange [lsort -integer -decreasing -stride 2 -index 1 $off_layers] 0 9]
   puts "trunk length off [join $trunk_layers { and }], longest first (um):"
   foreach {name length} $worst {

@@ -37,6 +37,15 @@ utl::info FLW 987 "clock: [llength $::sram_clock_pins] SRAM clock pins reconnect
 source [file join $::env(FLOW_LIB) built_tree.tcl]
 read_built_tree_sdc $::env(SLICE_FUNC_SDC)
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Leaf branches balanced after the gates
+# ------------------------------------------------------------------------------
+# The trunk has no delay buffers. A gate whose registers are more than the
+# window ahead of the latest gets buffers between it and its leaf tree, which
+# are leaf cells.
+source [file join $::env(FLOW_LIB) clock_balance.tcl]
+balance_gate_branches core_clk $::env(TRUNK_STAGE_DELAY) leaf_delay $::env(TRUNK_BALANCE_WINDOW)
 report_built_tree
 
 # ------------------------------------------------------------------------------

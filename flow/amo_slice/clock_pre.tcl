@@ -25,3 +25,28 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 986 "clock_pre: [llength $::sram_clock_pins] SRAM clock pins held off the tree"
+
+# ------------------------------------------------------------------------------
+# Leaf trees only
+# ------------------------------------------------------------------------------
+# The trunk down to the leaf gates is built at placement (trunk_place.tcl).
+# The tree builder is given only the gate outputs that clock registers, or it
+# would buffer the trunk again. Trunk buffers are BUFx12, the gates ICG.
+set leaf_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_nets [$net getName]
+      break
+    }
+  }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $leaf_nets " "]]]
+utl::info FLW 1107 "clock_pre: tree built on [llength $leaf_nets] leaf nets"

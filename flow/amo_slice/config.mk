@@ -71,8 +71,24 @@ export GPL_ROUTABILITY_DRIVEN             = 1
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/supplies.tcl
 export POST_RESIZE_TCL       = $(FLOW_LIB)/supplies.tcl
-export PRE_DETAIL_PLACE_TCL  = $(FLOW_LIB)/padding.tcl
+export PRE_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/trunk_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
+
+# Clock trunk above the leaf gates, placed before the first legalization.
+# Ribs on M5 in every second strap gap (um), gates of a rib at least two rows
+# apart, rib buffers by gate count, a rib split at the spine where a half
+# runs further (um), gates cloned above so many registers and sized by their
+# register count, and branches balanced after the gates within a window (ps)
+# by stages of about 20 ps.
+export TRUNK_RIB_PITCH      = 10.8
+export TRUNK_GATE_ROW_GAP   = 2
+export TRUNK_BUFFER         = BUFx12_ASAP7_75t_L
+export TRUNK_RIB_BUFFERS    = 10 BUFx12_ASAP7_75t_L 18 BUFx16f_ASAP7_75t_L 99 BUFx24_ASAP7_75t_L
+export TRUNK_RIB_HALF       = 20
+export TRUNK_CLONE_LOADS    = 24
+export TRUNK_GATES          = 16 ICGx1_ASAP7_75t_R 99 ICGx2_ASAP7_75t_R
+export TRUNK_STAGE_DELAY    = 20
+export TRUNK_BALANCE_WINDOW = 25
 
 # Padding is held only in the session, so every later legalization sets it
 # (clock_pre.tcl and route.tcl source padding.tcl).

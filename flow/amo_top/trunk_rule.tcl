@@ -24,5 +24,7 @@ foreach port {core_clk cfg_clk} {
     assign_ndr -ndr $trunk_rule -net [$net getName]
   }
   set dropped [clock_trunk_keep_guides $trunk_nets {M6 M7}]
-  utl::info FLW 1092 "trunk rule: $trunk_rule on [llength $trunk_nets] $port trunk nets, $dropped guides below M6 dropped"
+  set gates [clock_trunk_block_pins $trunk_nets M3]
+  utl::info FLW 1092 "trunk rule: $trunk_rule on [llength $trunk_nets] $port trunk nets, $dropped guides below M6 dropped,\
+    M3 blocked over the clock pins of $gates gates"
 }

@@ -85,7 +85,9 @@ proc settle_placement {} {
 
 # Delays the branch of every gate of a clock to the latest branch, by buffers
 # after the gate, so that the balance costs no cell on the trunk above it.
-proc balance_gate_branches {clock stage_delay prefix} {
+# With a window, only branches more than the window ahead of the latest are
+# delayed, to at least the window's lower edge.
+proc balance_gate_branches {clock stage_delay prefix {window 0}} {
   set means {}
   dict for {gate times} [gate_arrivals $clock] {
     if {$gate ne ""} {
@@ -96,7 +98,11 @@ proc balance_gate_branches {clock stage_delay prefix} {
   set added 0
   set index 0
   dict for {gate value} $means {
-    set stages [expr {int(round(($latest - $value) / $stage_delay))}]
+    if {$window > 0} {
+      set stages [expr {int(ceil(($latest - $window - $value) / $stage_delay))}]
+    } else {
+      set stages [expr {int(round(($latest - $value) / $stage_delay))}]
+    }
     if {$stages <= 0} {
       continue
     }
