@@ -57,8 +57,8 @@ The folder also holds ``rule_report.txt`` (section 9), ``power_report.txt``
 The LEF abstracts cover every layer that the level routes, from M1 up, over
 the whole outline, except the reserved M6 bands (section 8), which are left
 open. The top's abstract has its signal pins on M4 and M5 and its supply pins
-on M9. The slice's has its signal pins on M5, its clock pin on M6 (the first
-M6 track of its pin edge, 0.768 um long, opened two tracks round so that the
+on M9. The slice's has its signal pins on M5, its clock pin on M6 (over the first
+two M6 tracks of its pin edge, 0.768 um long, opened two tracks round so that the
 top's trunk lands on it from M7) and its supply pins on M6.
 
 The Liberty models are written one corner a session, because with several

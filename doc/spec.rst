@@ -538,7 +538,7 @@ parts are listed below.
    ====================  ==========================================================================
    Part                  Design
    ====================  ==========================================================================
-   clock pin             M6, on the first M6 track of the south edge, 0.768 um long
+   clock pin             M6, over the first two M6 tracks of the south edge, 0.768 um long
    root gate             on the spine row between the two middle ribs, driving one BUFx12
    spine                 M6, one row at the median height of the leaf gates, from the first
                          to the last rib

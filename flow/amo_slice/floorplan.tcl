@@ -83,16 +83,18 @@ foreach names $ordered {
   }
   set x [expr {$x - $pin_pitch + $group_gap}]
 }
-# The clock pin lies on the first M6 track along the edge, so that the
-# block's trunk reaches it from M7 by a via alone. The pin placer puts no
-# pin on a layer parallel to its edge, so the shape is written directly.
+# The clock pin covers the first two M6 tracks along the edge, so that the
+# block's trunk reaches it from M7 by a via alone. No via inside the slice
+# can land on the first track, at the die edge, so the slice's own route
+# takes the second. The pin placer puts no pin on a layer parallel to its
+# edge, so the shape is written directly.
 set clock_tech_layer [[[ord::get_db] getTech] findLayer $clock_layer]
-set clock_track [lindex [lsort -integer [[$block findTrackGrid $clock_tech_layer] getGridY]] 0]
-set clock_half  [expr {[$clock_tech_layer getWidth] / 2}]
-set clock_pin   [odb::dbBPin_create [$block findBTerm core_clk]]
+set clock_tracks [lsort -integer [[$block findTrackGrid $clock_tech_layer] getGridY]]
+set clock_half   [expr {[$clock_tech_layer getWidth] / 2}]
+set clock_pin    [odb::dbBPin_create [$block findBTerm core_clk]]
 odb::dbBox_create $clock_pin $clock_tech_layer \
-  [expr {round(($clock_x - $clock_length / 2) * $dbu)}] [expr {$clock_track - $clock_half}] \
-  [expr {round(($clock_x + $clock_length / 2) * $dbu)}] [expr {$clock_track + $clock_half}]
+  [expr {round(($clock_x - $clock_length / 2) * $dbu)}] [$die yMin] \
+  [expr {round(($clock_x + $clock_length / 2) * $dbu)}] [expr {[lindex $clock_tracks 1] + $clock_half}]
 $clock_pin setPlacementStatus FIRM
 incr placed_pins
 
