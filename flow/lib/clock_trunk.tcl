@@ -141,12 +141,12 @@ proc clock_trunk_keep_guides {nets layers} {
   return $dropped
 }
 
-# Blocks a layer over the clock pin of every gate on the nets, across the
-# pin's M2 bar and inside the gate's own outline, above and below the band of
-# the bar, where its via stack lands. A gate whose pin
-# stands under the trunk then reaches it by its via stack, and the router can
-# no longer join it to the gate above or below on that layer. Other nets keep
-# the layer everywhere else. Returns the number of gates.
+# Blocks a layer over every gate on the nets that has its clock pin there,
+# across the gate's outline, above and below the band of the pin's M2 bar,
+# where the pin's via stack lands. A gate whose pin stands under the trunk
+# then reaches it by its via stack, and the router can no longer join it to
+# the gate above or below on that layer, which it did over any part of the
+# gate left open. Other cells keep the layer. Returns the number of gates.
 proc clock_trunk_block_pins {nets layer_name} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -162,32 +162,28 @@ proc clock_trunk_block_pins {nets layer_name} {
       foreach mpin [[$iterm getMTerm] getMPins] {
         foreach box [$mpin getGeometry] {
           if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-            set bar [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set bar [list [$box yMin] [$box yMax]]
           }
         }
       }
       if {$bar eq ""} {
         continue
       }
-      lassign $bar x1 y1 x2 y2
-      set width  [[$inst getMaster] getWidth]
+      lassign $bar y1 y2
       set height [[$inst getMaster] getHeight]
-      if {[$inst getOrient] in {MY R180}} {
-        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
-      }
       if {[$inst getOrient] in {MX R180}} {
         lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
       }
       set outline [$inst getBBox]
-      set left    [expr {[$outline xMin] + $x1 - $pitch / 2}]
-      set right   [expr {[$outline xMin] + $x2 + $pitch / 2}]
       set centre  [expr {[$outline yMin] + ($y1 + $y2) / 2}]
-      set keep   [expr {2 * $pitch}]
+      set keep    [expr {2 * $pitch}]
       if {$centre - $keep > [$outline yMin]} {
-        odb::dbObstruction_create $block $layer $left [$outline yMin] $right [expr {$centre - $keep}]
+        odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] \
+          [$outline xMax] [expr {$centre - $keep}]
       }
       if {$centre + $keep < [$outline yMax]} {
-        odb::dbObstruction_create $block $layer $left [expr {$centre + $keep}] $right [$outline yMax]
+        odb::dbObstruction_create $block $layer [$outline xMin] [expr {$centre + $keep}] \
+          [$outline xMax] [$outline yMax]
       }
       incr count
     }
