@@ -539,6 +539,7 @@ parts are listed below.
    Part                  Design
    ====================  ==========================================================================
    clock pin             M6, over the first two M6 tracks of the south edge, 0.768 um long
+   port buffer           one BUFx12 beside the pin, driving the root and edge root gates
    root gate             on the spine row between the two middle ribs, driving one BUFx12
    spine                 M6, one row at the median height of the leaf gates, from the first
                          to the last rib
@@ -565,7 +566,7 @@ so the balance is made at SS. The edge branch, which skips the spine and
 ribs, takes most of these buffers behind its one gate.
 
 The trunk carries no delay buffer, so its pins are the port, two pins of
-each driver and one clock pin of each gate, about 240 in all. The gates of a
+each buffer and one clock pin of each gate, about 240 in all. The gates of a
 rib stand in one column, where the router would join neighbours on M3, so
 before detailed routing M3 is blocked across each gate's clock pin bar,
 inside the gate, except for the band where the pin's via stack lands. The

@@ -460,3 +460,24 @@ place_near $driver $centre $spine_y
 utl::info FLW 1106 "trunk: spine at [format %.2f [expr {double($spine_y) / $dbu}]] um with $rib_index rib drivers from\
   [format %.2f [expr {double([lindex $rib_xs 0]) / $dbu}]] to [format %.2f [expr {double([lindex $rib_xs end]) / $dbu}]] um,\
   root gate and driver at [format %.2f [expr {double($centre) / $dbu}]] um"
+
+# ------------------------------------------------------------------------------
+# Port buffer
+# ------------------------------------------------------------------------------
+# The clock port drives one buffer beside its pin, which drives the root and
+# edge root gates, so that no gate hangs on the port.
+set port_buffer [odb::dbInst_create $block $buffer_master clock_port_buffer]
+set root_clock  [odb::dbNet_create $block clock_root]
+$root_clock setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_clock
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $root_clock
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x   [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+place_near $port_buffer [expr {$pin_x - [$buffer_master getWidth] / 2}] [lindex $row_ys 0]
+global_connect
+utl::info FLW 1114 "trunk: core_clk drives [$buffer_master getName] at\
+  [format %.2f [expr {double($pin_x) / $dbu}]] um, which drives the root and edge root gates"
