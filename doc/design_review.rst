@@ -259,7 +259,7 @@ tree stage are placement estimates of the slice clock report.
        TT at the register clock pins, with ICGx1 up to 16 registers and ICGx2
        up to 24.
      - slice clock report, tree stage and final layout
-     - measured within the limit
+     - measured within the limit; 33.1 ps at TT in sign-off of run R4
    * - T2
      - A rib fed from the spine at one end and up to 110 um long, with 37
        gates on one BUFx24, has 89 ps of slew at its far gate at SS, and an
@@ -283,7 +283,7 @@ tree stage are placement estimates of the slice clock report.
        two drivers of a rib stand in the rows next to the spine, and the
        share is predicted from the pin count at 0.12 to 0.17 um a pin.
      - rule report, routed slice
-     - see the release record
+     - open: 94.4% in run R4
    * - T4
      - The gate's clock leads its registers by the gate delay, so every
        enable has 149 to 189 ps less than a data path at SS, and a cloned
@@ -293,7 +293,7 @@ tree stage are placement estimates of the slice clock report.
        with the rest at the tree stage (+13.1 ps setup after repair on the
        first trial) and signed off at SS.
      - setup at SS in both modes, sign-off
-     - measured
+     - met: slice setup +28.9 ps at SS in run R4
    * - T5
      - The plan counted about five balancing buffers for the edge branch,
        while 120 registers at 24 a gate would give five edge gates with five
@@ -319,7 +319,7 @@ tree stage are placement estimates of the slice clock report.
        shift paths get their buffers, and sign-off times hold in shift mode
        at FF.
      - hold at FF in shift mode, sign-off
-     - measured
+     - met: slice hold +10.2 ps at FF in both modes in run R4
    * - T8
      - A spine row under a reserved M6 band, or a clock pin on a reserved
        track, would put trunk wire into a band.
@@ -328,4 +328,4 @@ tree stage are placement estimates of the slice clock report.
        bands are the last 8 of each 32 tracks from the die edge, so the
        clock pin's first track is free.
      - reserved-track rule, floorplan check
-     - measured
+     - met: no signal wire in a band in run R4

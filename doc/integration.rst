@@ -152,33 +152,33 @@ listed below, from the flat run of both levels on the final layout under the
 committed functional constraints, with their 5% derate and a BUFx2 driving
 each clock port.
 
-.. table:: Insertion delay, flat run R3
+.. table:: Insertion delay, flat run R4
 
    ==============  ======  ============  ============  =============================
    Clock           Corner  Earliest      Latest        Flip-flops
    ==============  ======  ============  ============  =============================
-   ``core_clk``    SS      446.9 ps      514.9 ps      13,958 (slices and top)
-   ``core_clk``    FF      272.8 ps      311.8 ps      13,958
-   ``cfg_clk``     SS      465.6 ps      486.4 ps      137 (configuration slave)
-   ``cfg_clk``     FF      272.4 ps      285.4 ps      137
+   ``core_clk``    SS      394.8 ps      438.6 ps      13,958 (slices and top)
+   ``core_clk``    FF      236.1 ps      281.5 ps      13,958
+   ``cfg_clk``     SS      393.7 ps      417.1 ps      137 (configuration slave)
+   ``cfg_clk``     FF      230.0 ps      244.3 ps      137
    ==============  ======  ============  ============  =============================
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers of each clock, which is the latency that the chip must
 balance to: the chip's registers that exchange data with the block must see
 their clock edge at the block's clock port plus that latency. Sign-off of
-run R3 reports a clock latency of 442.5 ps for the top at SS. The Liberty
+run R4 reports a clock latency of 382.9 ps for the top at SS. The Liberty
 models of ``amo_top`` give the range of each clock at every
 corner as its clock tree path, listed below, from the earliest to the latest
 clock pin of the model.
 
-.. table:: Clock tree path of the ``amo_top`` Liberty models, run R3
+.. table:: Clock tree path of the ``amo_top`` Liberty models, run R4
 
    ==============  ==================  ==================  ==================
    Clock           SS                  TT                  FF
    ==============  ==================  ==================  ==================
-   ``core_clk``    357.0 to 480.6 ps   272.3 to 360.0 ps   221.1 to 292.5 ps
-   ``cfg_clk``     412.3 to 443.5 ps   305.9 to 328.5 ps   246.0 to 263.6 ps
+   ``core_clk``    297.3 to 407.9 ps   233.1 to 312.7 ps   196.6 to 263.7 ps
+   ``cfg_clk``     345.3 to 378.4 ps   256.2 to 280.3 ps   206.0 to 224.8 ps
    ==============  ==================  ==================  ==================
 
 The models are written without derate or driving cell, so they read lower
@@ -264,15 +264,15 @@ M9 straps: 50 sites for ``VDD`` and 49 for ``VSS``, whose positions are
 given in the block's sign-off configuration, and the chip must connect every
 site. The static IR-drop budget of each rail is 3% of the supply, split into
 2.5% at the top and 0.5% in each slice, because the two drops add. Sign-off
-of run R3 read 1.26% at the top and 0.25% in a slice. The chip's own drop up
+of run R4 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
 to the bump is outside this budget. The macro currents behind these figures
 are taken as 3 mW for each fakeram_256x64 and 2 mW for each
 fakeregfile_128x64.
 
-The standard-cell power of the block in run R3, from the power report, is
-13.39 mW over the sustained workload and 1.53 mW in idle with the clocks
-running (11.4%, against the limit of 15%). A slice takes 2.33 mW and
-0.25 mW (10.6%), and the top's own cells 4.07 mW and 0.54 mW (13.4%). Of the
+The standard-cell power of the block in run R4, from the power report, is
+12.88 mW over the sustained workload and 1.43 mW in idle with the clocks
+running (11.1%, against the limit of 15%). A slice takes 2.23 mW and
+0.23 mW (10.3%), and the top's own cells 3.97 mW and 0.51 mW (12.9%). Of the
 block's flip-flops 97.4% sit behind clock gates.
 
 8. Reserved routing tracks
@@ -294,9 +294,10 @@ own M6 supply straps nowhere, since those lie between the bands.
 clock trunk on its assigned layers (M5 and M6 in a slice, M6 and M7 at the
 top), the padding of every flip-flop and every cell with five or more signal
 pins, the signal wires on the reserved M6 tracks, and the double spacing of
-every trunk net. In run R3 the trunk share was 91.5% in the slice and 93.6% at
-the top, against 95%. This is open, and the block is not signed off as a
-whole. The rest of the report passes.
+the trunk, measured from each drawn trunk shape to the nearest shape of
+another net on its layer. In run R4 the trunk share was 94.4% in the slice
+and 95.4% at the top, against 95%. The slice's share is open, and the block
+is not signed off as a whole. The rest of the report passes.
 
 10. Test
 ========

@@ -571,8 +571,8 @@ rib stand in one column, where the router would join neighbours on M3, so
 before detailed routing M3 is blocked across each gate's clock pin bar,
 inside the gate, except for the band where the pin's via stack lands. The
 share on M5 and M6 is then 1 - p c / L for p pins at a cost c each. With
-about 240 pins at 0.16 um each on a trunk of about 770 um it is about 95%,
-so the rule is met with little margin, and the joins and jogs that the
+about 240 pins at 0.15 to 0.17 um each on a trunk of about 725 um it is 94%
+to 95%, so the structure stands at the rule's limit, and the jogs that the
 router still makes near the spine and where a rib's track is taken decide
 it.
 

@@ -43,6 +43,21 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    R2    amo_top     ECO        +33.8    0      +8.3        0         0      266.1 x 240.8       65bd11d clean build, SIGNOFF PASS
    R3    amo_slice   ECO        +19.5    0      +10.3       0         0      113.4 x 113.4       7478b4c release 1.0, SIGNOFF PASS
    R3    amo_top     ECO        +33.8    0      +8.3        0         0      266.1 x 240.8       7478b4c release 1.0, SIGNOFF PASS
+   S9    amo_slice   clocked    --       --     --          --        --     113.4 x 113.4       spine and ribs, gates as placed
+   S10   amo_slice   clocked    --       --     --          --        --     113.4 x 113.4       gates at their registers, 827 buffers
+   S11   amo_slice   clocked    --       --     --          --        --     113.4 x 113.4       large gates ICGx5
+   S12   amo_slice   routed     +13.1    0      +12.0       0         0      113.4 x 113.4       clones, trunk 91.0%
+   S13   amo_slice   stopped    +18.9    0      +11.8       0         --     113.4 x 113.4       split ribs, M3 bars, not converging
+   S14   amo_slice   routed     +18.9    0      +11.8       0         0      113.4 x 113.4       M3 over gate pins, trunk 95.0%
+   S15   amo_slice   routed     +18.9    0      +11.8       0         0      113.4 x 113.4       M3 over whole pins, trunk 94.8%
+   S16   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       drivers off the spine row, 94.6%
+   S17   amo_slice   routed     +19.4    0      +11.8       0         0      113.4 x 113.4       short ribs whole, clones of 32, 93.5%
+   R4a   amo_slice   stopped    +10.1    0      +12.0       --        --     113.4 x 113.4       2dc1229, DRT-0255 at the clock pin
+   S18   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       R4a's global route, pin widened, 91.4%
+   R4b   amo_slice   stopped    --       --     --          --        --     113.4 x 113.4       9a9be52, stopped after S18
+   S19   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       as S18, M3 over whole gates, 95.2%
+   R4    amo_slice   ECO        +28.9    0      +10.2       0         0      113.4 x 113.4       ef4cd13 release 1.1, SIGNOFF PASS, 94.4%
+   R4    amo_top     ECO        +49.3    0      +7.9        0         0      266.1 x 240.8       ef4cd13 release 1.1, SIGNOFF PASS, 95.4%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -50,6 +65,12 @@ session's reading of its SPEF before repair, and the ECO rows the ECO stage's
 check on the extracted result, and R2 and R3 the whole ``signoff`` runs on
 the clean builds. Run S7 was judged on the trunk routed alone
 after global routing, and S8 at the clock tree stage.
+
+Runs S9 to S17 redesign the slice trunk on the placement of R3 from its
+first legalization on (runs/trunk_redesign.rst), and S18 and S19 test the
+last two changes on the global route of the stopped release build R4a. Their timing is the tree
+stage's report after repair on placement estimates, and their routed rows
+were judged on the trunk share alone.
 
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
 parasitics extracted by the sign-off command, and S4 the same on the slice's
@@ -70,3 +91,5 @@ The records are kept beside this table, one per decision:
 - ECO stage and flat timing (runs T8, S6 and T10)
 - One build from a clean checkout (runs R1 and R2)
 - Release 1.0 build (run R3)
+- Slice trunk redesign, spine and ribs (runs S9 to S19)
+- Release 1.1 build (run R4)

@@ -1,6 +1,6 @@
-=====================================================
-Slice trunk redesign, spine and ribs (S9 to S15, R4)
-=====================================================
+=================================================
+Slice trunk redesign, spine and ribs (S9 to S19)
+=================================================
 
 1. Budget
 =========
@@ -47,7 +47,12 @@ slice.
           blocked between the gates of a rib
    S14    M3 blocked over each gate's clock pin       as S13                                95.0% of 772.2 um,
           bar, inside the gate                                                              237 pins, 0.164 um a pin
-   S15    as S14, blockage across the whole pin       as S13                                see below
+   S15    as S14, blockage across the whole pin       as S13                                94.8% of 775.5 um,
+                                                                                            237 pins, 0.169 um a pin
+   S16    as S15, rib drivers in the rows next to     78 buffers                            94.6% of 775.0 um,
+          the spine                                                                         237 pins, 0.175 um a pin
+   S17    as S14, ribs whole up to 40 um a half,      170 buffers                           93.5% of 691.1 um,
+          clones of at most 32                                                              216 pins, 0.207 um a pin
    =====  ==========================================  ====================================  ===========================
 
 S9 kept each gate where global placement had put it, which ignores the
@@ -93,4 +98,64 @@ route ended clean:
 
 The remaining joins entered a gate's pin through its M1 shapes, which reach
 0.13 um beyond the M2 bar, on the M3 track just outside the blockage. S15
-widens the blockage to the whole pin.
+widened the blockage to the whole pin, and the router then left the pin on
+M2 to the first free M3 track and came back on M4 to the rib, which cost as
+much (M3 16.0, M4 16.6 um). S16 moved the two drivers of each rib off the
+spine row, each under its own half, which lengthened the spine's own joins
+from 4.6 to 9.5 um. S17 kept short ribs whole and cloned gates at 32
+registers, 21 fewer pins, but its trunk was 81 um shorter and each pin cost
+more, and its branches spread to 330.4 ps, so 170 buffers were needed.
+
+What is left is about 0.16 um a pin, and about 30 um of it lies in jogs of
+more than 0.2 um, near the spine where the drivers meet their ribs and where
+another net holds a rib's own M5 track. The via stacks alone cost about
+0.02 um a pin on M3 and as much on M4. S14 was the best form and went into the
+release build. Its prediction, 237 pins at 0.164 um on 772 um, was 95.0%,
+with no margin.
+
+3. Release build attempts
+=========================
+
+The first release build, R4a (commit 2dc1229), built synthesis, floorplan,
+placement and the tree from scratch and stopped in the slice's detailed
+routing:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_edge_root_gate/u_icg/CLK and source aps:
+   ( 320 4 5 ) (Idx) / ( 57872 16 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net core_clk in worker of
+     routeBox ( 55860 0 ) ( 59850 3990 ).
+
+The clock pin lay on the first M6 track alone, at y 0.016 um, where no via
+inside the slice can land. The pin was widened over the second track
+(commit 9a9be52), and on a copy of R4a's global route with the pin so
+widened (S18) detailed routing ended clean, but the trunk came to 91.4% of
+711.4 um with 41.7 um of M3. On this placement the router joined the gates
+of a rib on M3 tracks over the gate beside the M2 bar, for example on
+``clock_rib_10``:
+
+.. code-block:: text
+
+   SEG M3 63657 29781 63657 30699 918
+   SEG M3 63081 38748 63081 39303 555
+
+The second build, R4b, was stopped at the slice's detailed routing, and M3
+was then blocked over the whole outline of each trunk gate above and below
+the via band (commit 7502cff). On the same global route (S19) that gave:
+
+.. code-block:: text
+
+   CHECK rules/amo_slice/trunk_layers: PASS 95.2% of 721.9 um on 20 nets
+     (M1 0.0, M2 5.0, M3 7.2, M4 22.6, M5 570.2, M6 116.9 um)
+   trunk pins: 235, 0.148 um off the trunk layers a pin
+
+The M3 joins are gone, and most of what is left lies in M4 jogs between a
+pin's via stack and the M5 track that the rib takes where another net holds
+the planned one.
+
+The release build R4 (runs/release_1_1.rst), with a port buffer added
+beside the clock pin, gave 94.4% of 724.2 um with 237 pins at 0.170 um, so
+the slice stays 1.3 um short of 95% and its row stays in signoff/pending.
+The top, with the slice clock pins on M6 and M3 blocked over its own gates,
+gave 95.4% of 1,308.2 um, against 93.6% in R3.

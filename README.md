@@ -8,7 +8,7 @@ four 256x64 SRAM sub-banks) and a top (`amo_top`) with two reorder buffers and
 an AXI4-Lite configuration slave. The design is built in ASAP7 with
 OpenROAD-flow-scripts.
 
-![Routed top level (run R3)](runs/amo_top_routed.png)
+![Routed top level (run R4)](runs/amo_top_routed.png)
 
 The block is 266.1 x 240.8 um. The west strip holds the two ingress ports,
 reorder buffers and the configuration slave, and the four slices (outlines)
@@ -16,52 +16,63 @@ stand 2 by 2 east of it, with the dispatch registers and the slice clock trunk
 in the horizontal channel. Each slice (runs/amo_slice_routed.png) is 113.4 um
 square and has its four SRAMs on its outer edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7478b4c. Run R3 built it with `make signoff` from a
-clean checkout with an empty build folder, and every figure below comes
+Release 1.1 is commit ef4cd13. Run R4 built it with `make signoff` from a
+clean checkout with an empty build folder (the checkout was started at
+b4296ec and brought to ef4cd13 before its top stages began; the two differ
+only in flow/amo_top/route.tcl, which no slice stage reads), and every figure below comes
 from that one build: the whole `signoff` run of each level on its ECO
 result, the project's own checks (`make checks`) on the same databases, and
-the hand-off views in build/handoff (`make handoff`). The commits after it
-change the documents and the run records, and one fold in the hand-off
-constraint writer, which regenerated all twelve SDC files of R3 byte for
-byte. The SRAM models are
-typical-only, so every timing figure is an estimate. Every run is listed in
-the run table (runs/runs.rst), and R3 is recorded in runs/release.rst.
+the hand-off views in build/handoff (`make handoff`). The run renewed
+runs/signoff.csv (`--record` at both levels), since the new clock trunk and
+the fourth top scan chain move the recorded figures, and the commit after
+it adds that file, the layout pictures and the documents. The SRAM models are typical-only, so
+every timing figure is an estimate. Every run is listed in the run table
+(runs/runs.rst), and R4 is recorded in runs/release_1_1.rst.
 
-The design is not signed off as a whole: both levels give SIGNOFF PASS and
-every own check passes except the clock trunk share (see Status).
+Against release 1.0 the slice's clock trunk is a spine on M6 with ribs on
+M5, built from the gate placement (specification, section 9), with every
+large clock gate cloned and the balance after the gates; the slice clock
+pin is on M6; the top has four scan chains of its own; the rule report
+measures trunk spacing on the drawn shapes; and the ECO check reads both
+modes.
+
+Both levels give SIGNOFF PASS (28 and 29 checks) and every own check passes
+but one: the slice's clock trunk share, 94.4% against 95% (the top reaches
+95.4%). `make signoff` therefore ends `MAKE SIGNOFF FAIL: top-signoff/checks`,
+and the design is not signed off as a whole (see Status).
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure in run R3.
+figure in run R4.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, random vertices | 2 requests/cycle (goal at least 1.99) | 2.000 | bench `test=workload` |
 | Latency without bank conflicts | at most 20 cycles | 16 isolated, 17 at most | bench `test=latency` |
-| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +19.5 ps; top +33.8 ps; flat +19.5 ps | signoff, flat run |
-| Hold at FF | slack at least 0 | slice +10.3 ps; top +8.3 ps; flat +8.3 ps | signoff, flat run |
-| Skew within a slice | at most 80 ps | 45.0 ps (signoff, SS), 48.4 ps (own check, SS) | signoff, clock tree check |
-| Skew across the block | at most 100 ps | 68.0 ps at SS, 39.3 ps at FF (flat run, every flip-flop of both clocks) | flat run |
-| Insertion delay | 600 ps, 700 ps on cfg_clk | slice 391.3 ps; block core_clk 514.9 ps, cfg_clk 486.4 ps (flat, SS) | clock tree check, flat run |
-| Clock-pin slew at TT | at most 60 ps | slice 25.6 ps; top 36.5 ps | signoff |
-| Static IR drop | 0.5% per slice, 2.5% top | slice 0.25%; top 1.26% | signoff |
+| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +28.9 ps; top +49.3 ps; flat +7.0 ps | signoff, flat run |
+| Hold at FF | slack at least 0 | slice +10.2 ps; top +7.9 ps; flat +2.8 ps | signoff, flat run |
+| Skew within a slice | at most 80 ps | 35.1 ps (signoff, SS), 36.6 ps (own check, SS) | signoff, clock tree check |
+| Skew across the block | at most 100 ps | 44.9 ps at SS, 51.6 ps at FF (flat run, every flip-flop of both clocks) | flat run |
+| Insertion delay | 600 ps, 700 ps on cfg_clk | slice 296.7 ps; block core_clk 438.6 ps, cfg_clk 417.1 ps (flat, SS) | clock tree check, flat run |
+| Clock-pin slew at TT | at most 60 ps | slice 33.1 ps; top 40.9 ps | signoff |
+| Static IR drop | 0.5% per slice, 2.5% top | slice 0.38%; top 1.26% | signoff |
 | DRC, LVS, routing | clean | slice and top: 0 DRC, LVS pass, 0 router violations | signoff |
 | Outline | slice die at most 12,900 um2, block at most 64,300 um2 | 12,860 um2 (113.4 x 113.4 um); 64,090 um2 (266.1 x 240.8 um) | signoff goals |
-| Cells per slice | about 24,000 | 26,504 placed after the tree and repair, 25,190 synthesized (WINDOW_DEPTH 10) | signoff |
-| Top's own cells | about 18,000 | 13,097 placed, 10,626 synthesized | signoff |
-| Whole block | about 114,000 cells, 18 SRAMs | 119,113 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
-| Slice utilization | at most 52% | 51.4% of a 12,495 um2 core, routed | utilization check |
+| Cells per slice | about 24,000 | 26,620 placed after the tree and repair, 25,190 synthesized (WINDOW_DEPTH 10) | signoff |
+| Top's own cells | about 18,000 | 13,133 placed, 10,627 synthesized | signoff |
+| Whole block | about 114,000 cells, 18 SRAMs | 119,613 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
+| Slice utilization | at most 52% | 51.6% of a 12,495 um2 core, routed | utilization check |
 | Channels between slices | at most 12 um | 11.88 and 11.88 um | utilization check |
 | Block aspect | 1.0 to 1.3 | 1.105 | utilization check |
 | SLVT share | at most 32% of instances | 0% (LVT and RVT only) | SLVT check |
 | Clock-gated flip-flops | at least 90% | slice 97.3%, top 98.2%, block 97.4% | gating check |
-| Idle over full-load power | at most 15% | 11.4% (1.530 of 13.390 mW) of standard-cell power | power check |
-| Clock trunk on its layers | at least 95% | slice 91.5% on M5 and M6, top 93.6% on M6 and M7 (misses) | rule check |
-| Trunk double spacing, reserved M6 tracks, padding | every trunk net, no signal wire, every listed cell | both levels clean | rule check |
-| Scan shift | every chain | 6 slice chains, 27 top chains (slices joined) | scan shift check |
+| Idle over full-load power | at most 15% | 11.1% (1.433 of 12.879 mW) of standard-cell power | power check |
+| Clock trunk on its layers | at least 95% | slice 94.4% of 724.2 um on M5 and M6 (miss); top 95.4% of 1,308.2 um on M6 and M7 | rule check |
+| Trunk double spacing, reserved M6 tracks, padding | measured on the drawn trunk shapes, no signal wire, every listed cell | both levels clean (nearest other shape 0.050 um on M5 in the slice, 0.072 um on M7 at the top) | rule check |
+| Scan shift | every chain | 28 chains: 24 slice chains of 520 or 521, top chains of 137, 489, 489 and 488 | scan shift check |
 | Four-state reset | no control output unknown | 0 unknown cycles on every control output | four-state check |
 | Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0%; top 100% and 90.0% | signoff |
 | Code coverage | lines and branches, signoff's bar of 90% | slice 100% and 100%; top 98.4% and 97.3% | signoff |
@@ -69,33 +80,43 @@ figure in run R3.
 
 ## Status
 
-Closed at release 1.0:
+Closed at release 1.1:
 
-- The specification, the port and register guide, the review table, the
-  protocol models (`make model`), the RTL, the reference model and the
-  twelve-run testbench. Every bench run passes at both levels. The RTL is
-  frozen at commit 3110c80.
+- The specification, the port and register guide, the review tables (with
+  the review of the new slice trunk, section 3), the protocol models
+  (`make model`), the RTL, the reference model and the twelve-run
+  testbench. Every bench run passes at both levels. The RTL was frozen at
+  commit 3110c80; since then only the count of the top's own scan chains
+  changed (TOP_CHAINS 3 to 4, 28 scan ports).
 - The outline (slice die 113.4 um square, block 266.1 x 240.8 um), the
-  floorplan, power grid, clock trees, routing and ECO stage of both levels.
-- SIGNOFF PASS amo_slice (29 checks passed) and SIGNOFF PASS amo_top (30
-  passed), with the locked limits compared and the recorded figures of
-  runs/signoff.csv met.
-- Every own check but the trunk share: utilization, channels, aspect, SLVT,
-  clock gating, idle power, clock trees, flat timing, scan shift, four-state
-  reset, padding, reserved tracks and trunk spacing. `make check-cases`
-  shows each own check failing on its bad input (runs/release.rst).
-- The hand-off views, the stand-alone constraints read back clean, the rule
-  and power reports, and the integration notes (doc/integration.rst).
+  floorplan, power grid, clock trees, routing and ECO stage of both levels,
+  with the slice trunk built as a spine with ribs and the slice clock pin
+  on M6.
+- SIGNOFF PASS amo_slice (28 checks passed) and SIGNOFF PASS amo_top (29
+  passed) in run R4, with the locked limits compared; runs/signoff.csv holds
+  R4's figures.
+- Every own check but the slice's trunk share: utilization, channels,
+  aspect, SLVT, clock gating, idle power, clock trees, flat timing, scan
+  shift (28 chains, longest 521), four-state reset, padding, reserved
+  tracks, the top's trunk share (95.4%) and trunk spacing on the drawn
+  shapes. `make check-cases` showed each own check failing on its bad input
+  in run R3; the new cases (trunk_neighbour, clock_pin_m5, the ECO's shift
+  cases) were seen to fail on the databases named in runs/release_1_1.rst.
+- The hand-off views, the stand-alone constraints read back, the rule and
+  power reports, and the integration notes (doc/integration.rst).
 
 Open:
 
-- The clock trunk share, 91.5% of 1,118.0 um in the slice and 93.6% of
-  1,388.1 um at the top against 95% (run R3). It is the one row of
-  signoff/pending. Three attempts in the slice and two at the top are
-  recorded in runs/trunk_share.rst, and what is left is pin access at the
-  clock gates, trunk buffers and slice clock pins. Because of it, `make
-  signoff` ends with `MAKE SIGNOFF FAIL: top-signoff/checks` and the design
-  is not signed off as a whole.
+- The slice's clock trunk share, 94.4% of 724.2 um on M5 and M6 against
+  95% (run R4; 95.2% in trial S19 on the same design), the one row of
+  signoff/pending. Its 237 trunk pins cost 0.170 um each off the layers,
+  where 95% allows 0.153 um, mostly in M4 jogs from a gate's via stack to
+  the M5 track that its rib takes where another net holds the planned one
+  (runs/trunk_redesign.rst). Because of it `make signoff` ends with
+  `MAKE SIGNOFF FAIL: top-signoff/checks`.
+- The two benches declare the block's ports each in their own form
+  (tests/fourstate_tb.sv connects them by name, tb/amo_tb.sv as arrays);
+  they were not folded into one list.
 
 ## Tools
 
@@ -119,7 +140,7 @@ synthesized netlist.
 ECO stage (`make slice-eco`, `make top-eco`), the top on the final slice's
 views, runs `signoff` on each level and the project's own checks
 (`make checks`), and ends with `make handoff`. It took 80 minutes on 15
-cores in run R3. After a change that moves the figures, `signoff` is run
+cores in run R3 and 98 minutes in run R4. After a change that moves the figures, `signoff` is run
 with `SLICE_SIGNOFF_ARGS=--record` and `TOP_SIGNOFF_ARGS=--record` and
 runs/signoff.csv is committed. `make check-cases` shows each own check
 failing on its bad input, and `make model` runs the protocol models.
