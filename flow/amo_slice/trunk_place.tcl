@@ -11,7 +11,6 @@ global dbu bar_centre rows row_ys blocked site_width used row_gap spine_index sp
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 
 # ------------------------------------------------------------------------------
 # Root gate and leaf gates
@@ -229,10 +228,18 @@ proc nearest {value choices} {
   return $best
 }
 
+proc phase_ribs {candidates step phase} {
+  set ribs {}
+  for {set index $phase} {$index < [llength $candidates]} {incr index $step} {
+    lappend ribs [lindex $candidates $index]
+  }
+  return $ribs
+}
+
 set best_phase 0
 set best_cost ""
 for {set phase 0} {$phase < $step} {incr phase} {
-  set ribs [lmap {index} [lsearch -all $candidates *] {expr {$index % $step == $phase ? [lindex $candidates $index] : [continue]}}]
+  set ribs [phase_ribs $candidates $step $phase]
   set cost 0
   foreach gate $leaf_gates {
     set x [pin_x $gate]
@@ -243,7 +250,7 @@ for {set phase 0} {$phase < $step} {incr phase} {
     set best_phase $phase
   }
 }
-set ribs [lmap {index} [lsearch -all $candidates *] {expr {$index % $step == $best_phase ? [lindex $candidates $index] : [continue]}}]
+set ribs [phase_ribs $candidates $step $best_phase]
 
 # ------------------------------------------------------------------------------
 # Gates on their ribs
