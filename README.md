@@ -26,8 +26,10 @@ from that one build: the whole `signoff` run of each level on its ECO
 result, the project's own checks (`make checks`) on the same databases, and
 the hand-off views in build/handoff (`make handoff`). The run renewed
 runs/signoff.csv (`--record` at both levels), since the new clock trunk and
-the fourth top scan chain move the recorded figures, and the commit after
-it adds that file, the layout pictures and the documents. The SRAM models are typical-only, so
+the fourth top scan chain move the recorded figures, and the commits after
+it add that file, the layout pictures and the documents, and fold one
+repeated expression of the slice trunk script, which rebuilt the slice's
+first legalization to the same database. The SRAM models are typical-only, so
 every timing figure is an estimate. Every run is listed in the run table
 (runs/runs.rst), and R4 is recorded in runs/release_1_1.rst.
 
