@@ -90,7 +90,43 @@ buffer chains, and its pins are fewer, but each pin still costs 0.170 um off
 the layers. The flat hold at FF, +2.8 ps, is the thinnest figure; its path
 and the rise of the slice's IR drop from 0.25% to 0.38% were not analysed.
 
-3. Not run or not met
+3. The top's setup in the ECO stage of R3
+==========================================
+
+The README of release 1.0 gave the top's setup at SS as +40.7 ps before the
+ECO stage and +33.8 ps after it. The stage timing script and a path report
+(functional mode, slow corner, SPEF) were run on three top databases:
+
+.. table:: Top setup at SS before and after the ECO stage
+
+   ===========================  ============
+   Database                     Setup slack
+   ===========================  ============
+   R3 routed, the ECO's input   +35.0 ps
+   R3 after the ECO stage       +33.8 ps
+   T10 routed                   +40.7 ps
+   ===========================  ============
+
+The +40.7 ps is run T10's routed database, so 5.7 of the 6.9 ps come from
+comparing different builds. The worst path is the same in all three, from
+input ``rsp0_ready`` through ``input395`` and ``u_cfg`` to
+``u_cfg/u_event_gate/u_icg/ENA``, and the ECO stage adds, resizes and moves
+no cell on it (its 24 new instances are 20 hold buffers and 4 leaf
+buffers). The ECO costs 1.2 ps through neighbouring wires alone: it split
+the dispatch leaf ``clknet_1_0_0_u_dispatch/g_lane[1].lane_clk`` and rerouted
+it beside the trunk net ``clknet_1_1_0_core_clk``, whose ground capacitance
+fell from 4.535 to 3.518 fF with a new coupling of 0.531 fF, so the capture
+clock reached the gate 0.9 ps earlier, and a net rerouted round a new hold
+buffer added 0.080 fF of coupling to ``u_cfg/_2084_``, 0.4 ps on the data.
+
+.. code-block:: text
+
+   R3 routed  u_cfg/u_event_gate/u_icg/ENA  1450.3 1415.3  35.0 (MET)
+   R3 ECO     u_cfg/u_event_gate/u_icg/ENA  1449.4 1415.7  33.8 (MET)
+   R3 routed  u_cfg/u_event_gate/u_icg/CLK  1551.6
+   R3 ECO     u_cfg/u_event_gate/u_icg/CLK  1550.7
+
+4. Not run or not met
 =====================
 
 - The slice's trunk share, 94.4% (signoff/pending).
