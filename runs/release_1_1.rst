@@ -32,8 +32,8 @@ failed, on the slice's trunk share that stands in signoff/pending.
 Two release builds were stopped before R4. R4a (commit 2dc1229) stopped in
 the slice's detailed routing at the clock pin, and R4b (commit 9a9be52) was
 stopped by hand once a test on R4a's global route showed the M3 joins over
-the gates (runs/trunk_redesign.rst, section 3). A third build of commit
-7502cff ran through the slice's sign-off, which failed its electrical check
+the gates (runs/trunk_redesign.rst, section 3). A third build, R4c, of
+commit 7502cff ran through the slice's sign-off, which failed its electrical check
 on ``port_buffers``:
 
 .. code-block:: text
@@ -42,7 +42,7 @@ on ``port_buffers``:
 
 The trunk built at placement had no buffer between the clock port and the
 root gates, where the tree builder's tree had one. Commit b4296ec adds one
-BUFx12 beside the pin, and R4 was started from it. The third build's top
+BUFx12 beside the pin, and R4 was started from it. R4c's top
 level went on to its ECO stage, whose own check failed on slew at SS:
 
 .. code-block:: text
@@ -52,8 +52,8 @@ level went on to its ECO stage, whose own check failed on slew at SS:
 ``input421`` is the input buffer of ``scan_in[8]``, which the placer had
 taken 124 um from its pin to the slice that it feeds. Commit ef4cd13 buffers
 every input net of the top that spans more than 80 um beside its port, and
-R4 was brought to it before its top stages began. The third build's figures
-are not used here.
+R4 was brought to it before its top stages began. R4c's figures are not
+used here.
 
 2. Comparison with release 1.0
 ==============================

@@ -56,6 +56,7 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    S18   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       R4a's global route, pin widened, 91.4%
    R4b   amo_slice   stopped    --       --     --          --        --     113.4 x 113.4       9a9be52, stopped after S18
    S19   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       as S18, M3 over whole gates, 95.2%
+   R4c   both        stopped    +47.6    0      +8.1        0         --     266.1 x 240.8       7502cff, port_buffers, top ECO slew
    R4    amo_slice   ECO        +28.9    0      +10.2       0         0      113.4 x 113.4       ef4cd13 release 1.1, SIGNOFF PASS, 94.4%
    R4    amo_top     ECO        +49.3    0      +7.9        0         0      266.1 x 240.8       ef4cd13 release 1.1, SIGNOFF PASS, 95.4%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
@@ -68,7 +69,9 @@ after global routing, and S8 at the clock tree stage.
 
 Runs S9 to S17 redesign the slice trunk on the placement of R3 from its
 first legalization on (runs/trunk_redesign.rst), and S18 and S19 test the
-last two changes on the global route of the stopped release build R4a. Their timing is the tree
+last two changes on the global route of the stopped release build R4a. The
+R4c row gives its top's ECO check (setup at SS, hold at FF), which failed on
+slew and stopped the build (runs/release_1_1.rst). Their timing is the tree
 stage's report after repair on placement estimates, and their routed rows
 were judged on the trunk share alone.
 
