@@ -69,7 +69,12 @@ slice-cts: slice-place
 slice-grt: slice-cts
 	$(SLICE_ORFS) $(SLICE_RESULTS)/5_1_grt.odb
 
+# The trunk is routed alone on the global route database, in a session of
+# its own, and held while detailed routing routes the rest.
 slice-route: slice-cts
+	$(SLICE_ORFS) $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_RUN) RUN_SCRIPT=$(FLOW_REPOSITORY)/flow/amo_slice/trunk_first.tcl RUN_LOG_NAME_STEM=5_1_trunk \
+	  TRUNK_ODB=$(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) route
 
 slice-final: slice-route

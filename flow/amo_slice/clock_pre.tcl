@@ -4,6 +4,7 @@
 
 source [file join $::env(FLOW_LIB) padding.tcl]
 source [file join $::env(FLOW_LIB) hold_cells.tcl]
+source [file join $::env(FLOW_LIB) clock_trunk.tcl]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -31,10 +32,10 @@ utl::info FLW 986 "clock_pre: [llength $::sram_clock_pins] SRAM clock pins held 
 # ------------------------------------------------------------------------------
 # The trunk down to the leaf gates is built at placement (trunk_place.tcl).
 # The tree builder is given only the gate outputs that clock registers, or it
-# would buffer the trunk again. Trunk buffers are BUFx12, the gates ICG.
+# would buffer the trunk again.
 set leaf_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {![clock_trunk_gate $inst]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
@@ -42,7 +43,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(ICG|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![clock_trunk_gate $load] && ![clock_trunk_repeater $load]} {
       lappend leaf_nets [$net getName]
       break
     }

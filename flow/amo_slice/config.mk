@@ -127,5 +127,6 @@ export SKIP_REPORT_METRICS = 1
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/trunk_guides.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(SLICE_FLOW)/trunk_held.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/trunk_release.tcl

@@ -34,5 +34,7 @@ utl::info FLW 1222 "eco: $split leaves split, [eco_unrouted_nets] nets without\
 global_route -end_incremental
 eco_trunk_rule core_clk {M5 M6}
 
-eco_route_and_verify $bands
+# The trunk keeps the wiring it was given first.
+lassign [clock_trunk_split core_clk 0] trunk_nets leaf_nets
+eco_route_and_verify $bands [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
 eco_fill_and_write

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join $::env(FLOW_LIB) padding.tcl]
+source [file join $::env(FLOW_LIB) clock_trunk.tcl]
 
 # ORFS sources this hook inside a procedure, and the procedures below share
 # these variables.
@@ -21,13 +22,13 @@ set port_net [[$block findBTerm core_clk] getNet]
 set root_gate ""
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {![clock_trunk_gate $inst]} {
     continue
   }
   set output [[$inst findITerm GCLK] getNet]
   set gate_loads 0
   foreach load [$output getITerms] {
-    if {[$load isInputSignal] && [regexp {^ICG} [[[$load getInst] getMaster] getName]]} {
+    if {[$load isInputSignal] && [clock_trunk_gate [$load getInst]]} {
       incr gate_loads
     }
   }
@@ -46,7 +47,7 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   set inst [$iterm getInst]
-  if {![regexp {^ICG} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+  if {![clock_trunk_gate $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
     utl::error FLW 1102 "trunk: [$iterm getName] on [$root_net getName] is no gate clock pin"
   }
   lappend leaf_gates $inst
@@ -134,14 +135,7 @@ utl::info FLW 1111 "trunk: $resized gates resized by their register count"
 # The gate's clock pin is an M2 bar. Its centre is put on the rib, so the
 # pin reaches the rib by a via stack alone.
 set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
-set clock_bar ""
-foreach mpin [[$gate_master findMTerm CLK] getMPins] {
-  foreach box [$mpin getGeometry] {
-    if {[[$box getTechLayer] getName] eq "M2"} {
-      set clock_bar $box
-    }
-  }
-}
+set clock_bar [clock_trunk_bar [$gate_master findMTerm CLK]]
 set bar_centre [expr {([$clock_bar xMin] + [$clock_bar xMax]) / 2}]
 
 set rows {}

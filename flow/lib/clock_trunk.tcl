@@ -37,7 +37,7 @@ proc clock_trunk_children {net} {
 
 # 1 when a gate clock input lies behind the net through buffers alone.
 proc clock_trunk_feeds_gate {net} {
-  global clock_trunk_memo
+  global clock_trunk_memo clock_trunk_blocks
   if {[info exists clock_trunk_memo($net)]} {
     return $clock_trunk_memo($net)
   }
@@ -49,7 +49,7 @@ proc clock_trunk_feeds_gate {net} {
       set feeds 1
       break
     }
-    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+    if {$clock_trunk_blocks && [[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
       set feeds 1
       break
     }
@@ -68,9 +68,12 @@ proc clock_trunk_feeds_gate {net} {
 }
 
 # {trunk leaf}: the nets of the tree below the port, each as a list of dbNet.
-proc clock_trunk_split {port_name} {
-  global clock_trunk_memo
+# With blocks 0 a macro clock pin, such as an SRAM's, makes no trunk, which
+# gives the nets that the rule report counts in a slice.
+proc clock_trunk_split {port_name {blocks 1}} {
+  global clock_trunk_memo clock_trunk_blocks
   array unset clock_trunk_memo
+  set clock_trunk_blocks $blocks
   set block [ord::get_db_block]
   set port  [$block findBTerm $port_name]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -141,6 +144,38 @@ proc clock_trunk_keep_guides {nets layers} {
   return $dropped
 }
 
+# The M2 bar of a gate's clock pin, in the cell's own coordinates, or "".
+proc clock_trunk_bar {mterm} {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
+# The bar of a placed gate's clock pin as {xlo ylo xhi yhi}, or "".
+proc clock_trunk_bar_at {iterm} {
+  set bar [clock_trunk_bar [$iterm getMTerm]]
+  if {$bar eq ""} {
+    return ""
+  }
+  set inst    [$iterm getInst]
+  set outline [$inst getBBox]
+  set master  [$inst getMaster]
+  lassign [list [$bar xMin] [$bar xMax] [$bar yMin] [$bar yMax]] x1 x2 y1 y2
+  if {[$inst getOrient] in {MY R180}} {
+    lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+  }
+  if {[$inst getOrient] in {MX R180}} {
+    lassign [list [expr {[$master getHeight] - $y2}] [expr {[$master getHeight] - $y1}]] y1 y2
+  }
+  return [list [expr {[$outline xMin] + $x1}] [expr {[$outline yMin] + $y1}] \
+               [expr {[$outline xMin] + $x2}] [expr {[$outline yMin] + $y2}]]
+}
+
 # Blocks a layer over every gate on the nets that has its clock pin there,
 # across the gate's outline, above and below the band of the pin's M2 bar,
 # where the pin's via stack lands. A gate whose pin stands under the trunk
@@ -158,24 +193,13 @@ proc clock_trunk_block_pins {nets layer_name} {
       if {![clock_trunk_gate $inst] || [[$iterm getMTerm] getName] ne "CLK"} {
         continue
       }
-      set bar ""
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach box [$mpin getGeometry] {
-          if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-            set bar [list [$box yMin] [$box yMax]]
-          }
-        }
-      }
+      set bar [clock_trunk_bar_at $iterm]
       if {$bar eq ""} {
         continue
       }
-      lassign $bar y1 y2
-      set height [[$inst getMaster] getHeight]
-      if {[$inst getOrient] in {MX R180}} {
-        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
-      }
+      lassign $bar x1 y1 x2 y2
       set outline [$inst getBBox]
-      set centre  [expr {[$outline yMin] + ($y1 + $y2) / 2}]
+      set centre  [expr {($y1 + $y2) / 2}]
       set keep    [expr {2 * $pitch}]
       if {$centre - $keep > [$outline yMin]} {
         odb::dbObstruction_create $block $layer [$outline xMin] [$outline yMin] \

@@ -478,14 +478,18 @@ proc eco_detailed_route {report attempts} {
 # Routing of the changes and its proof
 # ------------------------------------------------------------------------------
 # Routes, repairs antennas once, and stops on any violation, unrouted net,
-# antenna or change of the reserved M6 obstructions.
-proc eco_route_and_verify {bands} {
+# antenna or change of the reserved M6 obstructions. Held nets keep their
+# wiring through the routing (trunk_hold.tcl).
+proc eco_route_and_verify {bands {held_nets {}}} {
+  source [file join $::env(FLOW_LIB) trunk_hold.tcl]
+  set held [trunk_hold $held_nets]
   set report $::env(REPORTS_DIR)/6_eco_drc.rpt
   set violations [eco_detailed_route $report 3]
   if {[check_antennas]} {
     repair_antennas
     set violations [eco_detailed_route $report 3]
   }
+  trunk_hold_release $held
   if {$violations} {
     utl::error FLW 1223 "eco: $violations detailed route violations remain"
   }

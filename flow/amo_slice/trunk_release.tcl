@@ -1,0 +1,8 @@
+# ==============================================================================
+# trunk_release.tcl : held slice trunk back to ordinary nets
+# ==============================================================================
+
+source [file join $::env(FLOW_LIB) trunk_hold.tcl]
+
+trunk_hold_release $::trunk_held
+utl::info FLW 1236 "trunk release: [llength $::trunk_held] trunk nets connected again"
