@@ -69,6 +69,32 @@ the top and slice netlists linked as one design with their merged
 parasitics, so every arc and the clock tree path of ``core_clk`` run through
 the slices' own trees.
 
+The slice's Liberty models were compared path by path with a flat analysis
+of both levels on the final layout of run R4 (runs/flat_margins.rst). The
+clock reaches the slice pins within 0.15 ps of the flat figure at SS and FF.
+A model's setup and hold values are single numbers, not tables of the input
+edge, so setup is taken at a 320 ps edge, the kit's transition limit, which
+the models also set on every input pin, and hold at an ideal edge. Against
+the flat analysis on R4's databases, with the models of the present writer:
+
+.. table:: Accuracy of the slice Liberty models on boundary paths, run R4
+
+   ===============================  =========  ===============================================
+   Paths                            Check      Model against flat
+   ===============================  =========  ===============================================
+   into a slice, edge within limit  setup, SS  27.6 ps pessimistic to 6.5 ps optimistic
+   out of a slice                   setup, SS  1.3 ps pessimistic to 4.3 ps optimistic
+   out of a slice                   hold, FF   2.0 to 6.9 ps optimistic (one clock-to-output
+                                               table, from the late analysis)
+   into a slice                     hold, FF   1.5 to 10.1 ps optimistic (no OCV on the slice's
+                                               own clock and data paths)
+   ===============================  =========  ===============================================
+
+The models of release 1.1 took setup at an ideal edge and read 74.7 to
+171.4 ps optimistic on the slice scan inputs at SS. An integrator who times
+the top on these models should keep about 10 ps of hold margin at FF at the
+slice boundary, or time it flat.
+
 ASAP7 has one extraction rule set, so the three SPEF files of a level hold
 the same extraction under each corner's name. The top's SPEF covers the
 top's own nets up to the slice pins, and the slice's covers one slice, which

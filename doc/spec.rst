@@ -566,15 +566,18 @@ so the balance is made at SS. The edge branch, which skips the spine and
 ribs, takes most of these buffers behind its one gate.
 
 The trunk carries no delay buffer, so its pins are the port, two pins of
-each buffer and one clock pin of each gate, about 240 in all. The gates of a
-rib stand in one column, where the router would join neighbours on M3, so
-before detailed routing M3 is blocked across each gate's clock pin bar,
-inside the gate, except for the band where the pin's via stack lands. The
-share on M5 and M6 is then 1 - p c / L for p pins at a cost c each. With
-about 240 pins at 0.15 to 0.17 um each on a trunk of about 725 um it is 94%
-to 95%, so the structure stands at the rule's limit, and the jogs that the
-router still makes near the spine and where a rib's track is taken decide
-it.
+each buffer and one clock pin of each gate, about 240 in all. The share on
+M5 and M6 is 1 - p c / L for p pins at a cost c each, and at about 240 pins
+on a trunk of about 720 um, 95% allows 0.15 um a pin. The trunk is
+therefore routed before the other nets, alone on the die. Each rib keeps
+the M5 track over its gates' via stacks, with the tracks beside it blocked
+along the gates, and M3 is blocked across each gate's clock pin bar (except
+the band where the stack lands) and in the short gaps between the gates of
+a column, where the router would join neighbours below the rib. The routed
+trunk is then held as fixed wiring, widened on M5 and M6 by the spacing so
+that the other nets keep double spacing from it, while they are routed.
+The cost a pin is then about 0.13 um, mostly at the rib drivers on the
+spine row.
 
 The targets are listed below.
 

@@ -5,4 +5,4 @@
 source [file join $::env(FLOW_LIB) trunk_hold.tcl]
 
 trunk_hold_release $::trunk_held
-utl::info FLW 1236 "trunk release: [llength $::trunk_held] trunk nets connected again"
+utl::info FLW 1236 "trunk release: [expr {[llength $::trunk_held] - 1}] trunk nets connected again"

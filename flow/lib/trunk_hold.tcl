@@ -275,43 +275,65 @@ proc trunk_hold_shapes {net} {
   return $shapes
 }
 
-# The nets become special, with their drawn shapes as special wiring and
-# their instance pins let go (a port stays, as above), so that the router neither moves them nor looks for
-# access to their pins, where it stops on a special net. Their own wiring
-# is detached for the time, since the router reads it on a special net too.
-# Shapes on M1 and the cuts onto it are left out, since
-# against a pin without a net the router counts them as shorts and too small
-# areas that it cannot mend. Each such via keeps its M2 box, and the pins
-# keep other nets off the rest.
-proc trunk_hold {nets} {
-  set state {}
+# The nets' drawn shapes are copied as special wiring onto one net of their
+# own, and the nets let go of their instance pins (a port stays, as above)
+# and become special, so that the router neither moves them nor looks for
+# access to their pins, where it stops on a special net. Their own wiring is
+# detached for the time, since the router reads it on a special net too.
+#
+# The router keeps a net's rule spacing only while it routes that net, so on
+# M5 and M6 each copied shape is widened by the layer's spacing, and other
+# nets then stay at double spacing from the real one. One net carries every
+# copy, so that the widened shapes of two trunk nets do not count against
+# each other. Shapes on M1 and the cuts onto it are left out, since against
+# a pin without a net the router counts them as shorts and too small areas
+# that it cannot mend. Each such via keeps its M2 box, and the pins keep
+# other nets off the rest.
+proc trunk_hold_box {swire layer x1 y1 x2 y2 widened} {
+  if {[$layer getName] eq "M1"} {
+    return
+  }
+  if {[$layer getName] in $widened} {
+    set grow [$layer getSpacing]
+    lassign [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]] x1 y1 x2 y2
+  }
+  set direction [expr {$x2 - $x1 > $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
+}
+
+proc trunk_hold {nets {widened {M5 M6}}} {
+  if {![llength $nets]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set holder [odb::dbNet_create $block trunk_hold_wiring]
+  $holder setSpecial
+  set swire [odb::dbSWire_create $holder ROUTED]
+  set state [list $holder]
   foreach net $nets {
     if {[$net getWire] eq "NULL"} {
       utl::error FLW 1232 "trunk hold: [$net getName] is not routed"
     }
+
     # A shape type other than NONE keeps the router from extending the
     # boxes, which already hold their end extensions.
-    set swire [odb::dbSWire_create $net ROUTED]
     foreach shape [trunk_hold_shapes $net] {
-      if {[lindex $shape 0] eq "via"} {
-        lassign $shape kind via x y
-        if {[[$via getBottomLayer] getName] ne "M1"} {
-          odb::dbSBox_create $swire $via $x $y COREWIRE
-          continue
-        }
-        foreach box [$via getBoxes] {
-          if {[$box getTechLayer] eq [$via getTopLayer]} {
-            set shape [list box [$via getTopLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                                                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
-          }
-        }
-      }
-      lassign $shape kind layer x1 y1 x2 y2
-      if {[$layer getName] eq "M1"} {
+      if {[lindex $shape 0] eq "box"} {
+        trunk_hold_box $swire {*}[lrange $shape 1 end] $widened
         continue
       }
-      set direction [expr {$x2 - $x1 > $y2 - $y1 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
-      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
+      lassign $shape kind via x y
+      if {[[$via getBottomLayer] getName] ne "M1"} {
+        odb::dbSBox_create $swire $via $x $y COREWIRE
+      }
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq [$via getTopLayer] && [[$via getBottomLayer] getName] eq "M1" ||
+            [$layer getName] in $widened} {
+          trunk_hold_box $swire $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $widened
+        }
+      }
     }
     set iterms [trunk_hold_unpin $net]
     set wire [$net getWire]
@@ -323,11 +345,12 @@ proc trunk_hold {nets} {
 }
 
 proc trunk_hold_release {state} {
-  foreach entry $state {
+  if {![llength $state]} {
+    return
+  }
+  odb::dbNet_destroy [lindex $state 0]
+  foreach entry [lrange $state 1 end] {
     lassign $entry net iterms wire
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
     $net clearSpecial
     trunk_hold_repin $net $iterms
     $wire attach $net
