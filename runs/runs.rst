@@ -59,6 +59,13 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    R4c   both        stopped    +47.6    0      +8.1        0         --     266.1 x 240.8       7502cff, port_buffers, top ECO slew
    R4    amo_slice   ECO        +28.9    0      +10.2       0         0      113.4 x 113.4       ef4cd13 release 1.1, SIGNOFF PASS, 94.4%
    R4    amo_top     ECO        +49.3    0      +7.9        0         0      266.1 x 240.8       ef4cd13 release 1.1, SIGNOFF PASS, 95.4%
+   S20   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       R4's global route, trunk alone, 94.6%
+   S21   amo_slice   trunk      --       --     --          --        2      113.4 x 113.4       wide M5 blockages by the ribs, 17.7%
+   S22   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       one-track M5 strips, 91.0%
+   S23   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       strips clear of the driver row, 93.0%
+   S24   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       trunk globally routed alone, 95.3%
+   S25   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       no layer adjustment, 95.4%
+   S26   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       M3 gap strips, trunk held, 95.6%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -74,6 +81,13 @@ R4c row gives its top's ECO check (setup at SS, hold at FF), which failed on
 slew and stopped the build (runs/release_1_1.rst). Their timing is the tree
 stage's report after repair on placement estimates, and their routed rows
 were judged on the trunk share alone.
+
+Runs S20 to S26 route the slice trunk alone on the global route database
+of R4 (runs/trunk_first.rst), and their share is the rule report's on that
+trunk. S26 also routed the rest around the held trunk, to 0 violations, and
+the rule report then read the same share, with trunk spacing, padding and
+reserved tracks clean. S21 ended with two router violations at the clock
+pin.
 
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
 parasitics extracted by the sign-off command, and S4 the same on the slice's
@@ -96,3 +110,6 @@ The records are kept beside this table, one per decision:
 - Release 1.0 build (run R3)
 - Slice trunk redesign, spine and ribs (runs S9 to S19)
 - Release 1.1 build (run R4)
+- Flat timing margins of release 1.1 (run R4)
+- Slice IR drop after the trunk redesign (runs R3 and R4)
+- Slice trunk routed first and held (runs S20 to S26)

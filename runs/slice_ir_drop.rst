@@ -88,9 +88,9 @@ of one to two um for each of the 16 drivers. The second was tried as run
 S16, with the drivers in the rows next to the spine, and cost trunk share.
 Note that the spine row shares its VSS rail with the row above and its VDD
 rail with the row below, so a driver would have to stand two rows from the
-spine to relieve both rails. While the slice trunk share is short of 95%,
-neither is worth its cost. Extra connections from M2 to M5 on the spine row
-were not studied.
+spine to relieve both rails. Both would cost trunk share, which stands
+close to its limit (runs/trunk_first.rst), so neither was made. Extra
+connections from M2 to M5 on the spine row were not studied.
 
 4. Report lines
 ===============

@@ -15,6 +15,6 @@ set_input_delay  -clock core_clk 0 $data_inputs
 set_output_delay -clock core_clk 0 $data_outputs
 
 # The model's setup and hold arcs are single values, not tables of the input
-# edge. Setup is taken at the kit's 320 ps transition limit, which the view
-# also sets on its pins, and hold at an ideal edge, which is the early case.
+# edge. Setup is taken at the kit's 320 ps transition limit and hold at an
+# ideal edge, which is the early case.
 set_input_transition -max 320 $data_inputs

@@ -94,17 +94,4 @@ set_clock_latency -source 0 [all_clocks]
 
 set lib $out/amo_slice_$view.lib
 write_timing_model -library_name amo_slice_$view -cell_name amo_slice $lib
-
-# The model gives its pins no transition limit, so the top's repair and
-# sign-off never saw the edge at a slice input. The kit's limit, at which
-# slice_views.sdc takes the setup arcs, is written on every input pin.
-set file [open $lib]
-set text [read $file]
-close $file
-if {![regsub -all {\n(\s*)direction : input;\n} $text "&\\1max_transition : 320;\n" text]} {
-  utl::error FLW 1055 "slice views: no input pin in $lib"
-}
-set file [open $lib w]
-puts -nonewline $file $text
-close $file
 utl::info FLW 1054 "slice views: $lib from $stage"
