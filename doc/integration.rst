@@ -73,9 +73,9 @@ The slice's Liberty models were compared path by path with a flat analysis
 of both levels on the final layout of run R4 (runs/flat_margins.rst). The
 clock reaches the slice pins within 0.15 ps of the flat figure at SS and FF.
 A model's setup and hold values are single numbers, not tables of the input
-edge, so setup is taken at a 320 ps edge, the kit's transition limit, which
-the models also set on every input pin, and hold at an ideal edge. Against
-the flat analysis on R4's databases, with the models of the present writer:
+edge, so setup is taken at a 320 ps edge, the kit's transition limit, and
+hold at an ideal edge. Against the flat analysis on R4's databases, with
+setup arcs written as the present writer writes them:
 
 .. table:: Accuracy of the slice Liberty models on boundary paths, run R4
 
@@ -93,7 +93,9 @@ the flat analysis on R4's databases, with the models of the present writer:
 The models of release 1.1 took setup at an ideal edge and read 74.7 to
 171.4 ps optimistic on the slice scan inputs at SS. An integrator who times
 the top on these models should keep about 10 ps of hold margin at FF at the
-slice boundary, or time it flat.
+slice boundary, or time it flat. The models set no transition limit on
+their input pins, so the edge at a slice input is not checked at the top
+(it reached 396 ps at SS on three scan inputs in run R5).
 
 ASAP7 has one extraction rule set, so the three SPEF files of a level hold
 the same extraction under each corner's name. The top's SPEF covers the
@@ -178,25 +180,26 @@ listed below, from the flat run of both levels on the final layout under the
 committed functional constraints, with their 5% derate and a BUFx2 driving
 each clock port.
 
-.. table:: Insertion delay, flat run R4
+.. table:: Insertion delay, flat run R6
 
    ==============  ======  ============  ============  =============================
    Clock           Corner  Earliest      Latest        Flip-flops
    ==============  ======  ============  ============  =============================
-   ``core_clk``    SS      394.8 ps      438.6 ps      13,958 (slices and top)
-   ``core_clk``    FF      236.1 ps      281.5 ps      13,958
-   ``cfg_clk``     SS      393.7 ps      417.1 ps      137 (configuration slave)
-   ``cfg_clk``     FF      230.0 ps      244.3 ps      137
+   ``core_clk``    SS      371.7 ps      438.4 ps      13,958 (slices and top)
+   ``core_clk``    FF      222.1 ps      270.0 ps      13,958
+   ``cfg_clk``     SS      393.8 ps      416.8 ps      137 (configuration slave)
+   ``cfg_clk``     FF      230.0 ps      244.1 ps      137
    ==============  ======  ============  ============  =============================
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers of each clock, which is the latency that the chip must
 balance to: the chip's registers that exchange data with the block must see
 their clock edge at the block's clock port plus that latency. Sign-off of
-run R4 reports a clock latency of 382.9 ps for the top at SS. The Liberty
-models of ``amo_top`` give the range of each clock at every
-corner as its clock tree path, listed below, from the earliest to the latest
-clock pin of the model.
+run R6 reports a clock latency of 374.3 ps for the top at SS. The Liberty
+models of ``amo_top`` give the range of each clock at every corner as its
+clock tree path, listed below, from the earliest to the latest clock pin of
+the model. The table is that of run R4 and was not read again on R6's
+models.
 
 .. table:: Clock tree path of the ``amo_top`` Liberty models, run R4
 
@@ -290,15 +293,15 @@ M9 straps: 50 sites for ``VDD`` and 49 for ``VSS``, whose positions are
 given in the block's sign-off configuration, and the chip must connect every
 site. The static IR-drop budget of each rail is 3% of the supply, split into
 2.5% at the top and 0.5% in each slice, because the two drops add. Sign-off
-of run R4 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
+of run R6 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
 to the bump is outside this budget. The macro currents behind these figures
 are taken as 3 mW for each fakeram_256x64 and 2 mW for each
 fakeregfile_128x64.
 
-The standard-cell power of the block in run R4, from the power report, is
-12.88 mW over the sustained workload and 1.43 mW in idle with the clocks
-running (11.1%, against the limit of 15%). A slice takes 2.23 mW and
-0.23 mW (10.3%), and the top's own cells 3.97 mW and 0.51 mW (12.9%). Of the
+The standard-cell power of the block in run R6, from the power report, is
+12.87 mW over the sustained workload and 1.43 mW in idle with the clocks
+running (11.1%, against the limit of 15%). A slice takes 2.22 mW and
+0.23 mW (10.3%), and the top's own cells 3.97 mW and 0.51 mW (12.8%). Of the
 block's flip-flops 97.4% sit behind clock gates.
 
 8. Reserved routing tracks
@@ -321,9 +324,8 @@ clock trunk on its assigned layers (M5 and M6 in a slice, M6 and M7 at the
 top), the padding of every flip-flop and every cell with five or more signal
 pins, the signal wires on the reserved M6 tracks, and the double spacing of
 the trunk, measured from each drawn trunk shape to the nearest shape of
-another net on its layer. In run R4 the trunk share was 94.4% in the slice
-and 95.4% at the top, against 95%. The slice's share is open, and the block
-is not signed off as a whole. The rest of the report passes.
+another net on its layer. In run R6 the trunk share was 95.6% in the slice
+and 95.2% at the top, against 95%, and the rest of the report passes.
 
 10. Test
 ========

@@ -163,6 +163,10 @@ with the figures below.
 Where the edge is within the limit, the view now reads -27.6 to +6.5 ps from
 flat at SS. The pins over the limit stay optimistic (+30.6 to +69.2 ps) and
 now fail the top's slew check, so the next top build must buffer their nets.
+In release build R5 the top's repair left three of them over the limit
+(up to 396 ps at SS), so commit cad2ae4 writes the views without the pin
+limit again and keeps the setup arcs at the 320 ps edge
+(runs/release_1_2.rst).
 
 4. From R3 to R4
 ================

@@ -66,6 +66,10 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    S24   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       trunk globally routed alone, 95.3%
    S25   amo_slice   trunk      --       --     --          --        0      113.4 x 113.4       no layer adjustment, 95.4%
    S26   amo_slice   routed     --       --     --          0         0      113.4 x 113.4       M3 gap strips, trunk held, 95.6%
+   R5    amo_slice   ECO        +34.5    0      +9.8        0         0      113.4 x 113.4       4aba2d0, SIGNOFF PASS, 95.6%
+   R5    amo_top     stopped    +48.4    0      +7.8        0         --     266.1 x 240.8       4aba2d0, top ECO slew at slice pins
+   R6    amo_slice   ECO        +34.5    0      +9.8        0         0      113.4 x 113.4       cad2ae4 release 1.2, SIGNOFF PASS, 95.6%
+   R6    amo_top     ECO        +50.9    0      +8.8        0         0      266.1 x 240.8       cad2ae4 release 1.2, SIGNOFF PASS, 95.2%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -86,7 +90,8 @@ Runs S20 to S26 route the slice trunk alone on the global route database
 of R4 (runs/trunk_first.rst), and their share is the rule report's on that
 trunk. S26 also routed the rest around the held trunk, to 0 violations, and
 the rule report then read the same share, with trunk spacing, padding and
-reserved tracks clean. S21 ended with two router violations at the clock
+reserved tracks clean. The R5 top row gives its ECO check (setup at SS, hold
+at FF), which failed on slew and stopped the build (runs/release_1_2.rst). S21 ended with two router violations at the clock
 pin.
 
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
@@ -113,3 +118,4 @@ The records are kept beside this table, one per decision:
 - Flat timing margins of release 1.1 (run R4)
 - Slice IR drop after the trunk redesign (runs R3 and R4)
 - Slice trunk routed first and held (runs S20 to S26)
+- Release 1.2 build (runs R5 and R6)

@@ -10,18 +10,18 @@ amo_slice,bench_requests_per_cycle,2
 amo_slice,bench_spread_max_latency_cycles,16
 amo_slice,bench_workload_end_ns,6633.8
 amo_slice,bench_workload_start_ns,1633.8
-amo_slice,cell_area_um2,3593.12
+amo_slice,cell_area_um2,3593.43
 amo_slice,core_area_um2,12494.8
 amo_slice,die_area_um2,12859.6
 amo_slice,excepted_endpoints,0
 amo_slice,exceptions,4
-amo_slice,hold_slack_ns,0.010161
+amo_slice,hold_slack_ns,0.009836
 amo_slice,period_ns,1.25
-amo_slice,power_mw,16.9071
-amo_slice,setup_slack_ns,0.028851
+amo_slice,power_mw,16.9046
+amo_slice,setup_slack_ns,0.034536
 amo_slice,synth_cells,25190
 amo_slice,timed_endpoints,13540
-amo_slice,wire_length_um,173146
+amo_slice,wire_length_um,172900
 amo_top,bench_cycles,5675
 amo_top,bench_hot_rate_port0,0.258
 amo_top,bench_hot_rate_port1,0.2607
@@ -33,15 +33,15 @@ amo_top,bench_requests_per_cycle,2
 amo_top,bench_spread_max_latency_cycles,16
 amo_top,bench_workload_end_ns,6633.8
 amo_top,bench_workload_start_ns,1633.8
-amo_top,cell_area_um2,1774.04
+amo_top,cell_area_um2,1785
 amo_top,core_area_um2,63000.1
 amo_top,die_area_um2,64090.4
 amo_top,excepted_endpoints,0
 amo_top,exceptions,4
-amo_top,hold_slack_ns,0.007903
+amo_top,hold_slack_ns,0.008842
 amo_top,period_ns,1.25
-amo_top,power_mw,84.4728
-amo_top,setup_slack_ns,0.049281
+amo_top,power_mw,84.4591
+amo_top,setup_slack_ns,0.050901
 amo_top,synth_cells,10627
 amo_top,timed_endpoints,7346
-amo_top,wire_length_um,130661
+amo_top,wire_length_um,130720
