@@ -92,7 +92,16 @@ input paths into the slices as the flat run does (runs/flat_margins.rst).
 ========
 
 ``make check-cases`` was run as a whole on copies of R6's databases, from a
-clone of commit cad2ae4. Its result is given in the README.
+clone of commit cad2ae4 (16 min 45 s, 8 threads). It ended ``CHECK CASES
+PASS``: every case failed as it must, 20 in all (the four-state case, SLVT,
+clock gating, slice utilization, aspect, channel, reserved band, padding,
+trunk_low, trunk_neighbour, trunk_no_rule, the placed-only rule and clock
+tree cases, the power configuration, the scan toy chain, the three flat
+timing cases and the two hand-off SDC cases). Since the slice's trunk share
+now passes, trunk_low fails on its damage alone (on R4 the undamaged share
+already failed). trunk_neighbour still places its wire beside the clock
+port's longest M5 segment, which is now a short stub at the south edge, so
+it no longer stands beside a rib.
 
 4. Not run or not met
 =====================

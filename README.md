@@ -94,7 +94,9 @@ Closed at release 1.2:
 - Every own check: utilization, channels, aspect, SLVT, clock gating, idle
   power, clock trees, flat timing, scan shift, four-state reset, the trunk
   shares of both levels, trunk spacing on the drawn shapes, padding and
-  reserved tracks. signoff/pending is empty. `make check-cases` was run as a whole on R6's databases (runs/release_1_2.rst, section 3).
+  reserved tracks. signoff/pending is empty. `make check-cases` was run as a whole on copies of R6's databases and
+  ended `CHECK CASES PASS`, each case failing as it must (runs/release_1_2.rst,
+  section 3).
 - The hand-off views, the stand-alone constraints read back, the rule and
   power reports, and the integration notes (doc/integration.rst), with the
   accuracy of the slice Liberty views on boundary paths.
