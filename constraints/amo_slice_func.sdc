@@ -46,8 +46,19 @@ set data_inputs  [get_ports -filter "direction == input" {sreq0_* sreq1_* ctl_* 
 set data_outputs [get_ports -filter "direction == output" {sreq0_* sreq1_* srsp0_* srsp1_* ctl_* evt_* scan_out*}]
 
 set_driving_cell -lib_cell $port_driver -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell $port_driver -pin Y $data_inputs
 set_load $port_load $data_outputs
+
+# The top delivers each data input within the slice input edge budget. Sign-off
+# requires a driving cell at both min and max, and OpenSTA ignores
+# set_input_transition on a port that has one, so the budget replaces the
+# driver at max only where ::input_edge_timing is set (the ECO check).
+source [file join [file dirname [info script]] input_edge.tcl]
+if {[info exists ::input_edge_timing]} {
+  set_driving_cell -min -lib_cell $port_driver -pin Y $data_inputs
+  set_input_transition -max $slice_input_edge $data_inputs
+} else {
+  set_driving_cell -lib_cell $port_driver -pin Y $data_inputs
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets, 40% of the period on each side

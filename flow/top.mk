@@ -38,12 +38,15 @@ SLICE_VIEW_FILES  = $(SLICE_VIEWS)/amo_slice.lef $(SLICE_VIEWS)/outline.mk \
                     $(foreach corner,slow typical fast,$(SLICE_VIEWS)/amo_slice_$(corner).lib)
 TOP_STRIP_WIDTH   = 25.0
 
+# The input edge budgets, which both levels' Liberty views carry as limits.
+VIEW_LIMIT_FILES  = $(AMO_ROOT)/constraints/input_edge.tcl $(AMO_ROOT)/flow/lib/liberty_limits.tcl
+
 $(SLICE_VIEWS)/amo_slice.lef: $(SLICE_VIEW_ODB) $(AMO_ROOT)/flow/amo_top/slice_views.tcl
 	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_lef \
 	  SLICE_VIEW=lef SLICE_ODB=$(SLICE_VIEW_ODB)
 
 $(SLICE_VIEWS)/amo_slice_%.lib: $(SLICE_VIEW_ODB) $(AMO_ROOT)/flow/amo_top/slice_views.tcl \
-                                $(AMO_ROOT)/flow/amo_top/slice_views.sdc
+                                $(AMO_ROOT)/flow/amo_top/slice_views.sdc $(VIEW_LIMIT_FILES)
 	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/slice_views.tcl RUN_LOG_NAME_STEM=slice_views_$* \
 	  SLICE_VIEW=$* SLICE_ODB=$(SLICE_VIEW_ODB)
 
@@ -178,7 +181,8 @@ $(TOP_FLAT_SPEF): $(TOP_FINAL_ODB) $(SLICE_FINAL_RESULTS)/6_final.odb $(AMO_ROOT
 	  --block $(SLICE_FINAL_RESULTS)/6_final.spef --output $@
 
 $(TOP_VIEWS)/amo_top_%.lib: $(TOP_FLAT_SPEF) $(AMO_ROOT)/flow/amo_top/top_views.tcl \
-                            $(AMO_ROOT)/flow/amo_top/top_views.sdc $(AMO_ROOT)/flow/lib/flat_link.tcl
+                            $(AMO_ROOT)/flow/amo_top/top_views.sdc $(AMO_ROOT)/flow/lib/flat_link.tcl \
+                            $(VIEW_LIMIT_FILES)
 	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/top_views.tcl RUN_LOG_NAME_STEM=top_views_$* \
 	  TOP_VIEW=$* TOP_VIEWS=$(TOP_VIEWS) TOP_FLAT_SPEF=$(TOP_FLAT_SPEF) \
 	  TOP_NETLIST=$(TOP_FINAL_RESULTS)/6_final.v SLICE_NETLIST=$(SLICE_FINAL_RESULTS)/6_final.v

@@ -15,6 +15,8 @@ set_input_delay  -clock core_clk 0 $data_inputs
 set_output_delay -clock core_clk 0 $data_outputs
 
 # The model's setup and hold arcs are single values, not tables of the input
-# edge. Setup is taken at the kit's 320 ps transition limit and hold at an
-# ideal edge, which is the early case.
-set_input_transition -max 320 $data_inputs
+# edge. Setup is taken at the slice input edge budget, which the view also
+# sets as the transition limit of its input pins, and hold at an ideal edge,
+# which is the early case.
+source [file join [file dirname [info script]] .. .. constraints input_edge.tcl]
+set_input_transition -max $slice_input_edge $data_inputs
