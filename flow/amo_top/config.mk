@@ -99,7 +99,7 @@ export GPL_TIMING_DRIVEN                  = 0
 
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/channel_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
-export POST_RESIZE_TCL       = $(FLOW_LIB)/supplies.tcl
+export POST_RESIZE_TCL       = $(TOP_FLOW)/resize_post.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_LIB)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
@@ -107,6 +107,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 # estimate on long nets (a slice scan output to its south port, 366 ps against
 # the 320 ps limit), so repair aims below the limit.
 export SLEW_MARGIN = 20
+
+# A BUFx2 drove 102 um of routed M3 to a slice input at 265 ps at SS, and
+# 137 um at 396 ps, so no top wire is left longer than this, in um.
+export TOP_MAX_WIRE_LENGTH = 90
 
 # Padding is held only in the session, so every later legalization sets it
 # (clock_pre.tcl and route.tcl source padding.tcl).
