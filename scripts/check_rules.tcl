@@ -3,6 +3,7 @@
 # ==============================================================================
 source [file join [file dirname [info script]] check_common.tcl]
 source [file join [file dirname [info script]] .. flow lib reserved_band.tcl]
+source [file join $::env(FLOW_LIB) wire_walk.tcl]
 
 set level         [check_env CHECK_LEVEL]
 set trunk_layers  [dict get {amo_slice {M5 M6} amo_top {M6 M7}} $level]
@@ -55,64 +56,6 @@ proc signal_pins {master} {
     }
   }
   return $pins
-}
-
-# ------------------------------------------------------------------------------
-# Wire walk: segments and vias of a net as {layer xlo ylo xhi yhi}
-# ------------------------------------------------------------------------------
-# One decoder serves every net. Deleting decoders from Tcl frees them twice.
-set ::decoder [odb::dbWireDecoder]
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set shapes  {}
-  set decoder $::decoder
-  $decoder begin $wire
-  set layer    ""
-  set previous {}
-  while {1} {
-    set opcode [$decoder next]
-    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
-      break
-    }
-    switch $opcode \
-      $::odb::dbWireDecoder_PATH - \
-      $::odb::dbWireDecoder_JUNCTION - \
-      $::odb::dbWireDecoder_SHORT - \
-      $::odb::dbWireDecoder_VWIRE {
-        set layer    [[$decoder getLayer] getName]
-        set previous {}
-      } \
-      $::odb::dbWireDecoder_POINT - \
-      $::odb::dbWireDecoder_POINT_EXT {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {[llength $previous]} {
-          lassign $previous x1 y1
-          lassign $point x2 y2
-          lappend shapes [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
-                                      [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
-        }
-        set previous $point
-      } \
-      $::odb::dbWireDecoder_VIA - \
-      $::odb::dbWireDecoder_TECH_VIA {
-        if {$opcode == $::odb::dbWireDecoder_VIA} {
-          set via [$decoder getVia]
-        } else {
-          set via [$decoder getTechVia]
-        }
-        if {[llength $previous]} {
-          lassign $previous x y
-          foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
-            lappend shapes [list [$via_layer getName] $x $y $x $y]
-          }
-        }
-        set layer [[$decoder getLayer] getName]
-      }
-  }
-  return $shapes
 }
 
 # ------------------------------------------------------------------------------
@@ -181,28 +124,12 @@ if {![llength $trunk_nets]} {
   check rules/$level/trunk_layers false "not routed, [llength $trunk_nets] trunk nets" \
     "at least $trunk_pct% on [join $trunk_layers { and }]"
 } else {
-  set total 0
-  set on_layers 0
-  set by_layer {}
-  set off_layers {}
-  set open {}
-  foreach net $trunk_nets {
-    if {[$net getWire] eq "NULL"} {
-      lappend open [$net getName]
-      continue
-    }
-    foreach shape [wire_shapes $net] {
-      lassign $shape layer xlo ylo xhi yhi
-      set length [expr {($xhi - $xlo) + ($yhi - $ylo)}]
-      incr total $length
-      dict incr by_layer $layer $length
-      if {$layer in $trunk_layers} {
-        incr on_layers $length
-      } else {
-        dict incr off_layers [$net getName] $length
-      }
-    }
-  }
+  set measure    [wire_walk_length $trunk_nets $trunk_layers]
+  set total      [dict get $measure total]
+  set on_layers  [dict get $measure on]
+  set by_layer   [dict get $measure by_layer]
+  set off_layers [dict get $measure off]
+  set open       [dict get $measure open]
   set share [expr {$total > 0 ? 100.0 * $on_layers / $total : 0.0}]
   set split {}
   foreach layer [lsort [dict keys $by_layer]] {
@@ -211,10 +138,7 @@ if {![llength $trunk_nets]} {
   check rules/$level/trunk_layers [expr {$total > 0 && ![llength $open] && $share >= $trunk_pct}] \
     "[format %.1f $share]% of [um $total] um on [llength $trunk_nets] nets ([join $split {, }] um)[expr {[llength $open] ? "; unrouted [lrange $open 0 4]" : ""}]" \
     "at least $trunk_pct% on [join $trunk_layers { and }]"
-  set pins 0
-  foreach net $trunk_nets {
-    incr pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  }
+  set pins [dict get $measure pins]
   set off_total [expr {$total - $on_layers}]
   puts [format "trunk pins: %d, %.3f um off the trunk layers a pin" $pins [expr {$pins ? double($off_total) / $dbu / $pins : 0.0}]]
   set worst [lrange [lsort -integer -decreasing -stride 2 -index 1 $off_layers] 0 9]
@@ -250,70 +174,21 @@ proc via_boxes {via x y layers} {
   return $boxes
 }
 
-# The path iterator gives each segment at its rule's width with its end
-# extensions, and each via, but it skips patches. The offsets of a patch are
-# read from the raw wire, where they follow opcode 14 (RECT), and apply to
-# the decoder's point at that patch.
-set ::path_iterator [odb::dbWirePathItr]
-set ::path          [odb::dbWirePath]
-set ::path_shape    [odb::dbWirePathShape]
+# Drawn wires, vias and patches of a net on the layers
 proc wire_rectangles {net layers} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set boxes {}
-  $::path_iterator begin $wire
-  while {[$::path_iterator getNextPath $::path]} {
-    while {[$::path_iterator getNextShape $::path_shape]} {
-      set shape [$::path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend boxes {*}[via_boxes $via {*}[$shape getViaXY] $layers]
-      } elseif {[set layer [[$shape getTechLayer] getName]] in $layers} {
-        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-
-  set patches {}
-  set wanted  0
-  $::decoder begin $wire
-  while {[set opcode [$::decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_RECT} {
-      set layer [[$::decoder getLayer] getName]
-      lappend patches [list $layer {*}[lrange [$::decoder getPoint] 0 1]]
-      if {$layer in $layers} {
-        set wanted 1
-      }
-    }
-  }
-  if {!$wanted} {
-    return $boxes
-  }
-  set offsets {}
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend offsets [list [$wire getData $index] [$wire getData [incr index]] \
-                            [$wire getData [incr index]] [$wire getData [incr index]]]
-    }
-  }
-  if {[llength $offsets] != [llength $patches]} {
-    check rules/$::level/trunk_spacing false \
-      "[$net getName] has [llength $patches] patches decoded and [llength $offsets] in its raw wire" \
-      "every drawn shape read"
+  try {
+    set drawn [wire_walk_drawn $net $layers]
+  } trap {WIRE_WALK PATCHES} {message} {
+    check rules/$::level/trunk_spacing false $message "every drawn shape read"
     check_finish
   }
-  foreach patch $patches offset $offsets {
-    lassign $patch layer x y
-    lassign $offset x1 y1 x2 y2
-    if {$layer in $layers} {
-      lappend boxes [list $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
-                                 [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+  set boxes {}
+  foreach shape $drawn {
+    if {[lindex $shape 0] eq "via"} {
+      lappend boxes {*}[via_boxes {*}[lrange $shape 1 end] $layers]
+    } else {
+      lassign $shape kind layer xlo ylo xhi yhi
+      lappend boxes [list [$layer getName] $xlo $ylo $xhi $yhi]
     }
   }
   return $boxes
@@ -635,7 +510,7 @@ if {![llength $bands]} {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
-    foreach shape [wire_shapes $net] {
+    foreach shape [wire_walk_lines $net] {
       lassign $shape shape_layer xlo ylo xhi yhi
       if {$shape_layer ne $band_layer} {
         continue

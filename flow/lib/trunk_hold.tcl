@@ -6,6 +6,8 @@
 # router ripped up and moved trunk wires that were routed in the same run,
 # fixed wires among them, so they are taken out of its reach instead.
 
+source [file join $::env(FLOW_LIB) wire_walk.tcl]
+
 # ------------------------------------------------------------------------------
 # Other nets out of the way
 # ------------------------------------------------------------------------------
@@ -178,42 +180,14 @@ proc trunk_hold_fences {nets reach driver_keep extension band short_gap driver_c
   return $made
 }
 
-# Share of the nets' wire length on the layers, as the rule report takes it:
-# segment lengths between path points, vias and patches adding none.
+# Share of the nets' wire length on the layers, from the rule report's own
+# walk of the centre lines.
 proc trunk_hold_share {nets layers} {
-  set decoder [odb::dbWireDecoder]
-  set total 0
-  set on 0
-  set pins 0
-  foreach net $nets {
-    incr pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    $decoder begin [$net getWire]
-    set layer ""
-    set previous {}
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-      if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
-                        $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
-        set layer [[$decoder getLayer] getName]
-        set previous {}
-      } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {[llength $previous]} {
-          set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-          incr total $length
-          if {$layer in $layers} {
-            incr on $length
-          }
-        }
-        set previous $point
-      } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
-        set layer [[$decoder getLayer] getName]
-      }
-    }
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set measure [wire_walk_length $nets $layers]
+  set total   [dict get $measure total]
+  set on      [dict get $measure on]
+  set pins    [dict get $measure pins]
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
   return [format "%.2f%% of %.1f um on %s, %d pins at %.3f um off them a pin" \
     [expr {$total ? 100.0 * $on / $total : 0.0}] [expr {double($total) / $dbu}] [join $layers /] \
     $pins [expr {$pins ? double($total - $on) / $dbu / $pins : 0.0}]]
@@ -222,55 +196,13 @@ proc trunk_hold_share {nets layers} {
 # ------------------------------------------------------------------------------
 # Hold and release
 # ------------------------------------------------------------------------------
-# Drawn shapes of a routed net as {layer box} and {via x y}: segments and
-# vias from the path iterator, and patches, which it skips, from the raw
-# wire, where their offsets follow opcode 14 (RECT).
+# Drawn shapes of a routed net, on every layer, from the walk that the rule
+# report measures trunk spacing on.
 proc trunk_hold_shapes {net} {
-  set wire [$net getWire]
-  set shapes {}
-  set paths [odb::dbWirePathItr]
-  set path  [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set drawn [$shape cget -shape]
-      if {[$drawn isVia]} {
-        set via [$drawn getTechVia]
-        if {$via eq "NULL"} {
-          set via [$drawn getVia]
-        }
-        lappend shapes [list via $via {*}[$drawn getViaXY]]
-      } else {
-        lappend shapes [list box [$drawn getTechLayer] [$drawn xMin] [$drawn yMin] [$drawn xMax] [$drawn yMax]]
-      }
-    }
-  }
-
-  set decoder [odb::dbWireDecoder]
-  set patches {}
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $::odb::dbWireDecoder_RECT} {
-      lappend patches [list [$decoder getLayer] {*}[lrange [$decoder getPoint] 0 1]]
-    }
-  }
-  set offsets {}
-  for {set index 0} {$index < [$wire length]} {incr index} {
-    if {([$wire getOpcode $index] & 31) == 14} {
-      lappend offsets [list [$wire getData $index] [$wire getData [incr index]] \
-                            [$wire getData [incr index]] [$wire getData [incr index]]]
-    }
-  }
-  if {[llength $offsets] != [llength $patches]} {
-    utl::error FLW 1231 "trunk hold: [$net getName] has [llength $patches] patches decoded and\
-      [llength $offsets] in its raw wire"
-  }
-  foreach patch $patches offset $offsets {
-    lassign $patch layer x y
-    lassign $offset x1 y1 x2 y2
-    lappend shapes [list box $layer [expr {$x + min($x1, $x2)}] [expr {$y + min($y1, $y2)}] \
-                                    [expr {$x + max($x1, $x2)}] [expr {$y + max($y1, $y2)}]]
+  try {
+    set shapes [wire_walk_drawn $net]
+  } trap {WIRE_WALK PATCHES} {message} {
+    utl::error FLW 1231 "trunk hold: $message"
   }
   return $shapes
 }
