@@ -23,6 +23,12 @@ read_spef $::env(HANDOFF_SPEF)
 # the marks the registers behind the always-enabled gates go untimed.
 source [file join $::env(FLOW_LIB) built_tree.tcl]
 set ::env(SIGNOFF_MODE) $mode
+
+# The slice's file states its input edge budget at max, as its ECO check
+# times it (constraints/input_edge.tcl).
+if {$level eq "amo_slice"} {
+  set ::input_edge_timing 1
+}
 read_built_tree_sdc [file join $::env(FLOW_LIB) .. .. constraints ${level}_$mode.sdc]
 
 set written $out.written
