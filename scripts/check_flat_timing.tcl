@@ -1,11 +1,25 @@
 # ==============================================================================
-# check_flat_timing.tcl : setup and hold across the hierarchy
+# check_flat_timing.tcl : timing and slice input edges across the hierarchy
 # ==============================================================================
 source [file join [file dirname [info script]] check_common.tcl]
+source [file join [file dirname [info script]] .. constraints input_edge.tcl]
 
 set corner  [check_env CHECK_CORNER]
+set mode    [check_env CHECK_MODE]
 set prefix  flat_timing/$corner
-set sdc     [check_env CHECK_FUNC_SDC]
+if {$mode ni {func shift}} {
+  check $prefix false "unknown mode $mode" "func or shift"
+  check_finish
+}
+set sdc     [check_env CHECK_[string toupper $mode]_SDC]
+
+# Each mode is timed in a session of its own, so that no constraint of one
+# mode stays in force in the other. Shift is timed for its input edges only,
+# and its items carry the mode. Annotation, skew, setup and hold are taken in
+# the functional session, which reads the same netlists and SPEF.
+if {$mode eq "shift"} {
+  set prefix $prefix/shift
+}
 
 # ------------------------------------------------------------------------------
 # Final netlists of both levels, parasitics merged by merge_spef.py
@@ -45,13 +59,96 @@ if {![read_spef [dict get $inputs CHECK_SPEF]]} {
 }
 
 # ------------------------------------------------------------------------------
-# Functional mode, propagated clocks
+# Constraints of the mode, propagated clocks
 # ------------------------------------------------------------------------------
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 mark_tied_enables
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Slice input edges
+# ------------------------------------------------------------------------------
+# The design is linked flat, so the timer has no pin on a slice edge. Each
+# input, core_clk included, is read at the slew of its loads inside the slice,
+# the far end of the wire from the top driver. The loads are found by their
+# connections in the slice netlist.
+set file    [open [dict get $inputs CHECK_SLICE_NETLIST]]
+set netlist [read $file]
+close $file
+set netlist [string range $netlist 0 [string first endmodule $netlist]]
+
+set input_loads {}
+foreach {- high low name} [regexp -all -inline -line \
+                             {^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $netlist] {
+  if {$high eq ""} {
+    dict set input_loads $name {}
+    continue
+  }
+  for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+    dict set input_loads "$name\[$bit\]" {}
+  }
+}
+foreach statement [split $netlist ";"] {
+  if {![regexp {^\s*\w+\s+(\\\S+|\w+)\s*\((.*)\)\s*$} $statement -> instance connections]} {
+    continue
+  }
+  foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $connections] {
+    if {[dict exists $input_loads $net]} {
+      dict lappend input_loads $net "[string trimleft $instance \\]/$pin"
+    }
+  }
+}
+unset netlist
+
+# Every delay is found before the first slew is read. When the slews were
+# read pin by pin, starting at a clock pin, they left out a set_load on a
+# later net.
+sta::find_delays
+
+set edges  {}
+set unread {}
+foreach slice $slices {
+  dict for {port pins} $input_loads {
+    set worst {}
+    foreach load $pins {
+      set pin  [get_pins -quiet $slice/$load]
+      set slew [expr {[llength $pin] ? [get_property $pin slew_max] : ""}]
+      if {![string is double -strict $slew] || $slew < 0 || $slew > 1e6} {
+        lappend unread $slice/$load
+      } elseif {![llength $worst] || $slew > [lindex $worst 0]} {
+        set worst [list $slew $slice/$port $slice/$load]
+      }
+    }
+    if {[llength $worst]} {
+      lappend edges $worst
+    } else {
+      lappend unread $slice/$port
+    }
+  }
+}
+
+set item  flat_timing/$corner/$mode/slice_input_edge
+set limit "at most $slice_input_edge ps"
+set over  0
+foreach edge $edges {
+  if {[lindex $edge 0] > $slice_input_edge} {
+    incr over
+  }
+}
+if {[llength $slices] != 4 || ![llength $edges] || [llength $unread]} {
+  check $item false "[llength $slices] slices, [llength $edges] inputs read,\
+    [llength $unread] inputs or loads unread [join [lrange $unread 0 4]]" $limit
+} else {
+  lassign [lindex [lsort -real -decreasing -index 0 $edges] 0] slew port load
+  check $item [expr {$over == 0}] \
+    "[format %.1f $slew] ps at $port (load $load), $over of [llength $edges] inputs over" $limit
+}
+
+if {$mode eq "shift"} {
+  check_finish
+}
 
 # ------------------------------------------------------------------------------
 # Parasitic annotation
@@ -104,6 +201,9 @@ if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation
   check $prefix/parasitics false "unread annotation report" "every loaded driver annotated in full"
 }
 
+# ------------------------------------------------------------------------------
+# Setup and hold, functional mode
+# ------------------------------------------------------------------------------
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_checks -path_delay max -group_path_count 3 -format end

@@ -38,6 +38,7 @@ SLICE_CHAIN_REPORT  ?= $(CHECK_SLICE_REPORTS)/scan_chains.rpt
 
 SLICE_FUNC_SDC      ?= $(CHECK_ROOT)/constraints/amo_slice_func.sdc
 TOP_FUNC_SDC        ?= $(CHECK_ROOT)/constraints/amo_top_func.sdc
+TOP_SHIFT_SDC       ?= $(CHECK_ROOT)/constraints/amo_top_shift.sdc
 SLICE_MACRO_LEFS    ?= $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # ------------------------------------------------------------------------------
@@ -193,10 +194,15 @@ CHECK_FLAT_SPEF = $(CHECK_WORK)/flat_timing.spef
 flat_spef = rm -f $(2) && $(CHECK_PYTHON) $(CHECK_SCRIPTS)/merge_spef.py \
   --top $(TOP_FINAL_SPEF) --block $(1) --output $(2)
 
+# Each mode runs in a session of its own. Shift is timed for its slice input
+# edges only.
+flat_session = $(CHECK_TOP_RUN) RUN_SCRIPT=$(CHECK_SCRIPTS)/check_flat_timing.tcl \
+  CHECK_LEFS="$(SLICE_MACRO_LEFS)" CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST)
+
 #   $(call flat_timing,CORNER,SDC,SPEF)
-flat_timing = $(CHECK_TOP_RUN) RUN_SCRIPT=$(CHECK_SCRIPTS)/check_flat_timing.tcl \
-  CHECK_CORNER=$(1) CHECK_FUNC_SDC=$(2) CHECK_SPEF=$(3) CHECK_LEFS="$(SLICE_MACRO_LEFS)" \
-  CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST)
+flat_timing       = $(flat_session) CHECK_CORNER=$(1) CHECK_MODE=func CHECK_FUNC_SDC=$(2) CHECK_SPEF=$(3)
+#   $(call flat_timing_shift,CORNER,SDC,SPEF)
+flat_timing_shift = $(flat_session) CHECK_CORNER=$(1) CHECK_MODE=shift CHECK_SHIFT_SDC=$(2) CHECK_SPEF=$(3)
 
 check-flat-timing: | $(CHECK_WORK)/top
 	@failed=0; \
@@ -206,6 +212,9 @@ check-flat-timing: | $(CHECK_WORK)/top
 	  $(call check_step,flat_timing/$$corner,$(CHECK_WORK)/flat_timing_$$corner.log,\
 	    $(call flat_timing,$$corner,$(TOP_FUNC_SDC),$(CHECK_FLAT_SPEF)) \
 	    RUN_LOG_NAME_STEM=flat_timing_$$corner) || failed=1; \
+	  $(call check_step,flat_timing/$$corner/shift,$(CHECK_WORK)/flat_timing_$${corner}_shift.log,\
+	    $(call flat_timing_shift,$$corner,$(TOP_SHIFT_SDC),$(CHECK_FLAT_SPEF)) \
+	    RUN_LOG_NAME_STEM=flat_timing_$${corner}_shift) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -249,6 +258,9 @@ check-cases: | $(CHECK_WORK)/slice $(CHECK_WORK)/top $(CHECK_WORK)/cases
 	$(call check_case,flat_timing/slow/core_clk/skew,$$cases/flat_timing_skew.log,\
 	  $(call flat_timing,slow,$(CHECK_CASES)/flat_timing/late_slices.sdc,$$cases/flat_timing.spef) \
 	  RUN_LOG_NAME_STEM=case_flat_timing_skew) || failed=1; \
+	$(call check_case,flat_timing/slow/func/slice_input_edge,$$cases/flat_timing_edge.log,\
+	  $(call flat_timing,slow,$(CHECK_CASES)/flat_timing/loaded_slice_input.sdc,$$cases/flat_timing.spef) \
+	  RUN_LOG_NAME_STEM=case_flat_timing_edge) || failed=1; \
 	awk -f $(CHECK_CASES)/flat_timing/slice_side_removed.awk $(SLICE_FINAL_SPEF) > $$cases/slice_side_removed.spef && \
 	  $(call flat_spef,$$cases/slice_side_removed.spef,$$cases/flat_timing_damaged.spef) \
 	  > $$cases/flat_timing_damaged_spef.log 2>&1 || failed=1; \
