@@ -579,6 +579,13 @@ that the other nets keep double spacing from it, while they are routed.
 The cost a pin is then about 0.13 um, mostly at the rib drivers on the
 spine row.
 
+The top's trunk is built by the tree builder and has about 150 pins on about
+1,310 um. Its horizontal runs on M6 drop to M4 under each column of the M7
+supply straps' via stacks, which costs it about 0.45 um a pin when it is
+routed with the rest. It is therefore routed alone too, on the guides of the
+full global route lifted to M6 and M7, and held in the same way while the
+other nets are routed.
+
 The targets are listed below.
 
 .. table:: Clock tree targets

@@ -84,7 +84,12 @@ top-cts: top-place
 top-grt: top-cts
 	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
 
+# The trunk is routed alone on the global route database, in a session of
+# its own, and held while detailed routing routes the rest.
 top-route: top-cts
+	$(TOP_ORFS) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_RUN) RUN_SCRIPT=$(AMO_ROOT)/flow/amo_top/trunk_first.tcl RUN_LOG_NAME_STEM=5_1_trunk \
+	  TRUNK_ODB=$(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
 
 top-final: top-route

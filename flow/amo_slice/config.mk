@@ -129,4 +129,4 @@ export SKIP_REPORT_METRICS = 1
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW)/route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(SLICE_FLOW)/trunk_held.tcl
-export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW)/trunk_release.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/trunk_release.tcl

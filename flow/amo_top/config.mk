@@ -151,5 +151,6 @@ export SKIP_REPORT_METRICS = 1
 # Routing and final report
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/trunk_rule.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/trunk_held.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/trunk_release.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -480,9 +480,9 @@ proc eco_detailed_route {report attempts} {
 # Routes, repairs antennas once, and stops on any violation, unrouted net,
 # antenna or change of the reserved M6 obstructions. Held nets keep their
 # wiring through the routing (trunk_hold.tcl).
-proc eco_route_and_verify {bands {held_nets {}}} {
+proc eco_route_and_verify {bands {held_nets {}} {widened {M5 M6}}} {
   source [file join $::env(FLOW_LIB) trunk_hold.tcl]
-  set held [trunk_hold $held_nets]
+  set held [trunk_hold $held_nets $widened]
   set report $::env(REPORTS_DIR)/6_eco_drc.rpt
   set violations [eco_detailed_route $report 3]
   if {[check_antennas]} {

@@ -1,5 +1,5 @@
 # ==============================================================================
-# trunk_release.tcl : held slice trunk back to ordinary nets
+# trunk_release.tcl : held clock trunk back to ordinary nets
 # ==============================================================================
 
 source [file join $::env(FLOW_LIB) trunk_hold.tcl]
