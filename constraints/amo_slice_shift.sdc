@@ -47,9 +47,10 @@ set_load $port_load $data_outputs
 # The top delivers each data input within the slice input edge budget. Sign-off
 # requires a driving cell at both min and max, and OpenSTA ignores
 # set_input_transition on a port that has one, so the budget replaces the
-# driver at max only where ::input_edge_timing is set (the ECO check).
-source [file join [file dirname [info script]] input_edge.tcl]
+# driver at max only where ::input_edge_timing is set (the ECO check). The
+# flow reads a copy of this file, beside which the budget file is missing.
 if {[info exists ::input_edge_timing]} {
+  source [file join [file dirname [info script]] input_edge.tcl]
   set_driving_cell -min -lib_cell $port_driver -pin Y $data_inputs
   set_input_transition -max $slice_input_edge $data_inputs
 } else {
