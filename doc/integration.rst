@@ -70,32 +70,63 @@ parasitics, so every arc and the clock tree path of ``core_clk`` run through
 the slices' own trees.
 
 The slice's Liberty models were compared path by path with a flat analysis
-of both levels on the final layout of run R4 (runs/flat_margins.rst). The
-clock reaches the slice pins within 0.15 ps of the flat figure at SS and FF.
-A model's setup and hold values are single numbers, not tables of the input
-edge, so setup is taken at a 320 ps edge, the kit's transition limit, and
-hold at an ideal edge. Against the flat analysis on R4's databases, with
-setup arcs written as the present writer writes them:
+of both levels on the final layout of run R7. The top was timed on the
+models that it was built with, as sign-off loads them (one corner a session,
+the model of that corner, the committed SDC of the mode, propagated clocks
+and the top's SPEF). The flat analysis linked the final netlists of both
+levels with one SPEF merged from the two. Both took the eight worst boundary
+paths of the models in each group below and the worst flat path through any
+slice pin in each direction, in functional mode, with setup at SS and hold
+at FF. The clock reaches the slice pins within 0.13 ps of the flat figure at
+SS and FF. A model's setup and hold values are single numbers, not tables of
+the input edge, so setup is taken at the 300 ps input edge budget (section
+6) and hold at an ideal edge. Against the flat analysis:
 
-.. table:: Accuracy of the slice Liberty models on boundary paths, run R4
+.. table:: Accuracy of the slice Liberty models on boundary paths, run R7
 
-   ===============================  =========  ===============================================
-   Paths                            Check      Model against flat
-   ===============================  =========  ===============================================
-   into a slice, edge within limit  setup, SS  27.6 ps pessimistic to 6.5 ps optimistic
-   out of a slice                   setup, SS  1.3 ps pessimistic to 4.3 ps optimistic
-   out of a slice                   hold, FF   2.0 to 6.9 ps optimistic (one clock-to-output
-                                               table, from the late analysis)
-   into a slice                     hold, FF   1.5 to 10.1 ps optimistic (no OCV on the slice's
-                                               own clock and data paths)
-   ===============================  =========  ===============================================
+   ================================  =========  ===============================================
+   Paths                             Check      Model against flat
+   ================================  =========  ===============================================
+   into a slice, scan inputs         setup, SS  56.1 to 63.6 ps pessimistic
+   into a slice, reset and control   setup, SS  59.5 to 70.6 ps pessimistic
+   out of a slice                    setup, SS  3.2 ps pessimistic to 4.4 ps optimistic
+   into a slice, scan inputs         hold, FF   6.4 ps pessimistic to 1.2 ps optimistic
+   into a slice, from the dispatch   hold, FF   1.6 ps pessimistic to 9.8 ps optimistic (no
+                                                OCV on the slice's own clock and data paths)
+   out of a slice                    hold, FF   4.2 to 6.9 ps optimistic (one clock-to-output
+                                                table, from the late analysis)
+   ================================  =========  ===============================================
 
-The models of release 1.1 took setup at an ideal edge and read 74.7 to
-171.4 ps optimistic on the slice scan inputs at SS. An integrator who times
-the top on these models should keep about 10 ps of hold margin at FF at the
-slice boundary, or time it flat. The models set no transition limit on
-their input pins, so the edge at a slice input is not checked at the top
-(it reached 396 ps at SS on three scan inputs in run R5).
+The top drives the slice inputs of these paths with edges of 32 to 53 ps at
+SS. At such edges the slice's input hold buffers are much faster than at 300
+ps, so the setup arcs read 81 to 88 ps more than the slice takes. The OCV of
+the slice's own paths, which the arcs leave out, takes 6 to 22 ps of this
+back. The worst edge at any slice input of R7 is 260.5 ps (``sreq1_addr[6]``
+of ``u_slice2``), within the limit. The models of release 1.1 took setup at
+an ideal edge and read 74.7 to 171.4 ps optimistic on the slice scan inputs
+at SS. At hold the ideal edge and the missing OCV nearly cancel on the scan
+inputs. Scan shift gives the same figures within 2.8 ps on these paths.
+
+The top's own setup at SS is +27.1 ps on the models, as its sign-off reads
+it, and +20.1 ps flat, as the flat timing check reads it. Both are the same
+path, from ``rsp0_ready`` to the enable of the clock gate
+``u_cfg/u_event_gate``, which lies in the top, and the cells and wires of
+the path have the same delays in both. The 7.0 ps difference comes from the
+reference of the port budgets, the register whose clock arrival is nearest
+the mean of its clock. At the top alone that mean covers the top's own
+flip-flops and picks ``u_rob1/head_q[3]`` (403.9 ps), while flat it also
+covers the slices' and picks a window register of ``u_slice3`` (410.9 ps).
+The same reference moves the scan input paths by 7.0 ps. Their worst,
+``scan_in[20]`` into ``u_slice3``, has +67.2 ps on the models and +129.6 ps
+flat. At FF the top reads hold +8.0 ps on the models and +6.4 ps flat. The
+flat worst is the input ``req0_vertex[10]`` of the top, which reads +11.7 ps
+on the models, again through the budget reference.
+
+An integrator who times the top on these models should keep about 10 ps of
+hold margin at FF at the slice boundary, or time it flat. The setup arcs
+hold for every edge up to the limit, which the models carry as
+``max_transition`` on every input pin, so the top's timing checks the edge
+at each slice input.
 
 ASAP7 has one extraction rule set, so the three SPEF files of a level hold
 the same extraction under each corner's name. The top's SPEF covers the
@@ -180,34 +211,34 @@ listed below, from the flat run of both levels on the final layout under the
 committed functional constraints, with their 5% derate and a BUFx2 driving
 each clock port.
 
-.. table:: Insertion delay, flat run R6
+.. table:: Insertion delay, flat run R7
 
    ==============  ======  ============  ============  =============================
    Clock           Corner  Earliest      Latest        Flip-flops
    ==============  ======  ============  ============  =============================
-   ``core_clk``    SS      371.7 ps      438.4 ps      13,958 (slices and top)
-   ``core_clk``    FF      222.1 ps      270.0 ps      13,958
-   ``cfg_clk``     SS      393.8 ps      416.8 ps      137 (configuration slave)
-   ``cfg_clk``     FF      230.0 ps      244.1 ps      137
+   ``core_clk``    SS      383.6 ps      431.2 ps      13,958 (slices and top)
+   ``core_clk``    FF      227.8 ps      268.4 ps      13,958
+   ``cfg_clk``     SS      392.3 ps      414.9 ps      137 (configuration slave)
+   ``cfg_clk``     FF      228.6 ps      242.4 ps      137
    ==============  ======  ============  ============  =============================
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers of each clock, which is the latency that the chip must
 balance to: the chip's registers that exchange data with the block must see
 their clock edge at the block's clock port plus that latency. Sign-off of
-run R6 reports a clock latency of 374.3 ps for the top at SS. The Liberty
+run R7 reports a clock latency of 373.9 ps for the top at SS. The Liberty
 models of ``amo_top`` give the range of each clock at every corner as its
 clock tree path, listed below, from the earliest to the latest clock pin of
-the model. The table is that of run R4 and was not read again on R6's
-models.
+the model (the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+R7's hand-off models).
 
-.. table:: Clock tree path of the ``amo_top`` Liberty models, run R4
+.. table:: Clock tree path of the ``amo_top`` Liberty models, run R7
 
    ==============  ==================  ==================  ==================
    Clock           SS                  TT                  FF
    ==============  ==================  ==================  ==================
-   ``core_clk``    297.3 to 407.9 ps   233.1 to 312.7 ps   196.6 to 263.7 ps
-   ``cfg_clk``     345.3 to 378.4 ps   256.2 to 280.3 ps   206.0 to 224.8 ps
+   ``core_clk``    286.7 to 400.8 ps   223.7 to 300.5 ps   188.2 to 251.2 ps
+   ``cfg_clk``     344.4 to 376.6 ps   255.2 to 278.4 ps   205.0 to 223.1 ps
    ==============  ==================  ==================  ==================
 
 The models are written without derate or driving cell, so they read lower
@@ -247,7 +278,7 @@ cancelled clear, so software must write ``CONTROL.CLEAR`` and wait for
 
 The block assumes the boundary conditions below. Delays count from the mean
 clock arrival at the block's registers of the interface's clock, and every
-input is driven by ``BUFx2_ASAP7_75t_R``.
+input is driven by ``BUFx2_ASAP7_75t_R`` in the top's constraints.
 
 .. table:: Port budgets in functional mode
 
@@ -268,6 +299,30 @@ budget leaves the configuration hub, which is distant, 1,300 ps of the
 side must hold each input for at least the block's hold requirement, which
 the Liberty models give. In scan shift every port has 2,000 ps of the
 10,000 ps scan period on each side.
+
+The edge at each input is limited as listed below. Each level's Liberty
+models carry the limit as ``max_transition`` on every input pin and take
+their setup arcs at that edge, and the budgets are set in
+constraints/input_edge.tcl.
+
+.. table:: Input edges of each level
+
+   ==============  ===========================  ===========================  ==============
+   Level           Early analysis (hold)        Late analysis (setup)        Model limit
+   ==============  ===========================  ===========================  ==============
+   ``amo_top``     BUFx2 driving cell           BUFx2 driving cell           300 ps
+   ``amo_slice``   BUFx2 driving cell           300 ps input transition      300 ps
+   ==============  ===========================  ===========================  ==============
+
+The slice's sign-off keeps the BUFx2 driving cell at both edges, because it
+requires a driving cell at min and max and OpenSTA ignores an input
+transition on a port that has one. The slice's ECO check, which runs in both
+modes at SS and FF on the final layout, and its hand-off constraints use the
+300 ps edge at max. The top must deliver every slice input within that edge,
+and its own ECO check and sign-off hold the slice pins to the models' limit.
+A chip that drives the block must keep every input edge within 300 ps. The
+top's own timing was signed off at the BUFx2 edge, and its models' setup
+arcs cover edges up to the limit.
 
 7. Power
 ========
@@ -293,15 +348,15 @@ M9 straps: 50 sites for ``VDD`` and 49 for ``VSS``, whose positions are
 given in the block's sign-off configuration, and the chip must connect every
 site. The static IR-drop budget of each rail is 3% of the supply, split into
 2.5% at the top and 0.5% in each slice, because the two drops add. Sign-off
-of run R6 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
+of run R7 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
 to the bump is outside this budget. The macro currents behind these figures
 are taken as 3 mW for each fakeram_256x64 and 2 mW for each
 fakeregfile_128x64.
 
-The standard-cell power of the block in run R6, from the power report, is
-12.87 mW over the sustained workload and 1.43 mW in idle with the clocks
+The standard-cell power of the block in run R7, from the power report, is
+12.89 mW over the sustained workload and 1.43 mW in idle with the clocks
 running (11.1%, against the limit of 15%). A slice takes 2.22 mW and
-0.23 mW (10.3%), and the top's own cells 3.97 mW and 0.51 mW (12.8%). Of the
+0.23 mW (10.3%), and the top's own cells 3.99 mW and 0.51 mW (12.8%). Of the
 block's flip-flops 97.4% sit behind clock gates.
 
 8. Reserved routing tracks
@@ -324,8 +379,10 @@ clock trunk on its assigned layers (M5 and M6 in a slice, M6 and M7 at the
 top), the padding of every flip-flop and every cell with five or more signal
 pins, the signal wires on the reserved M6 tracks, and the double spacing of
 the trunk, measured from each drawn trunk shape to the nearest shape of
-another net on its layer. In run R6 the trunk share was 95.6% in the slice
-and 95.2% at the top, against 95%, and the rest of the report passes.
+another net on its layer. In run R7 the trunk share was 95.6% in the slice
+and 96.0% at the top, against 95%, and the rest of the report passes. Both
+levels route their trunk alone before the other nets and hold it while
+they are routed.
 
 10. Test
 ========

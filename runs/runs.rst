@@ -70,6 +70,14 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    R5    amo_top     stopped    +48.4    0      +7.8        0         --     266.1 x 240.8       4aba2d0, top ECO slew at slice pins
    R6    amo_slice   ECO        +34.5    0      +9.8        0         0      113.4 x 113.4       cad2ae4 release 1.2, SIGNOFF PASS, 95.6%
    R6    amo_top     ECO        +50.9    0      +8.8        0         0      266.1 x 240.8       cad2ae4 release 1.2, SIGNOFF PASS, 95.2%
+   P1    amo_top     ECO        +34.0    0      +7.9        0         0      266.1 x 240.8       e006e26 on R6 from resize, 90 um wires, 95.0%
+   P4    amo_top     routed     --       --     --          0         --     266.1 x 240.8       0e91055 from synthesis, 94.5% of 44 nets
+   T12   amo_top     trunk      --       --     --          --        --     266.1 x 240.8       top trunk globally routed alone, 93.4%
+   T13   amo_top     trunk      --       --     --          --        --     266.1 x 240.8       top trunk alone on full-route guides, 95.6%
+   P5    amo_top     ECO        +27.1    0      +8.0        0         0      266.1 x 240.8       9c08f38, top trunk first and held, 96.0%
+   R7a   amo_slice   stopped    --       --     --          --        --     113.4 x 113.4       9c08f38, budget file missing in synthesis
+   R7    amo_slice   ECO        +34.5    0      +9.8        0         0      113.4 x 113.4       9acdb72 release 1.3, SIGNOFF PASS, 95.6%
+   R7    amo_top     ECO        +27.1    0      +8.0        0         0      266.1 x 240.8       9acdb72 release 1.3, SIGNOFF PASS, 96.0%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -93,6 +101,15 @@ the rule report then read the same share, with trunk spacing, padding and
 reserved tracks clean. The R5 top row gives its ECO check (setup at SS, hold
 at FF), which failed on slew and stopped the build (runs/release_1_2.rst). S21 ended with two router violations at the clock
 pin.
+
+Runs P1 to P5 rebuild the top with the wire-length repeaters
+(runs/slice_input_edge.rst). P1 starts from R6's global placement, P4 and P5
+from synthesis with R6's slice, and the ECO rows give the ECO check on the
+extracted result and the rule report's trunk share. P4 was judged on its
+detailed route, without the trunk stage. T12 and T13 route the top's trunk
+alone on P4's global route, and they and P4 give the share on the 44 trunk
+nets of both clocks. R7a stopped in the slice's synthesis, which read a copy
+of the slice constraints without the budget file beside it.
 
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
 parasitics extracted by the sign-off command, and S4 the same on the slice's
@@ -119,3 +136,6 @@ The records are kept beside this table, one per decision:
 - Slice IR drop after the trunk redesign (runs R3 and R4)
 - Slice trunk routed first and held (runs S20 to S26)
 - Release 1.2 build (runs R5 and R6)
+- Block clock skew of release 1.2 (runs R4 and R6)
+- Slice input edges (runs R5, R6, P1 to P5, T12 and T13)
+- Release 1.3 build (runs R7a and R7)

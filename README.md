@@ -8,7 +8,7 @@ four 256x64 SRAM sub-banks) and a top (`amo_top`) with two reorder buffers and
 an AXI4-Lite configuration slave. The design is built in ASAP7 with
 OpenROAD-flow-scripts.
 
-![Routed top level (run R6)](runs/amo_top_routed.png)
+![Routed top level (run R7)](runs/amo_top_routed.png)
 
 The block is 266.1 x 240.8 um. The west strip holds the two ingress ports,
 reorder buffers and the configuration slave, and the four slices (outlines)
@@ -16,9 +16,9 @@ stand 2 by 2 east of it, with the dispatch registers and the slice clock trunk
 in the horizontal channel. Each slice (runs/amo_slice_routed.png) is 113.4 um
 square and has its four SRAMs on its outer edge.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit cad2ae4. Run R6 built it with `make signoff` from a
+Release 1.3 is commit 9acdb72. Run R7 built it with `make signoff` from a
 clean checkout with an empty build folder, at the pinned thread counts and
 with `--record` at both levels, and every figure below comes from that one
 build: the whole `signoff` run of each level on its ECO result, the
@@ -26,16 +26,21 @@ project's own checks (`make checks`) on the same databases, and the hand-off
 views in build/handoff (`make handoff`). The commits after it add the run's
 records, the layout pictures and the documents. The SRAM models are
 typical-only, so every timing figure is an estimate. Every run is listed in
-the run table (runs/runs.rst), and R6 is recorded in runs/release_1_2.rst.
+the run table (runs/runs.rst), and R7 is recorded in runs/release_1_3.rst.
 
-Against release 1.1 the slice's clock trunk is routed alone before the other
-nets, each rib on its planned M5 track, and held as fixed wiring while the
-rest is routed (runs/trunk_first.rst). Its share on M5 and M6 rose from
-94.4% to 95.6%. Cells and placement of the slice are those of release 1.1
-up to its ECO stage. The slice Liberty views take their setup arcs at a
-320 ps input edge, since at an ideal edge they read up to 171 ps optimistic
-on the slice scan inputs (runs/flat_margins.rst). The rise of the slice's IR
-drop in release 1.1 is explained in runs/slice_ir_drop.rst.
+Against release 1.2 the edge at every slice input is budgeted at 300 ps,
+written once in constraints/input_edge.tcl (runs/slice_input_edge.rst).
+Both levels' Liberty models carry it as `max_transition` on every input pin
+and take their setup arcs at that edge, so the top's repair, its ECO check
+and its sign-off see the edge at every slice pin. The top holds every wire
+to 90 um with repeaters after its placement repair, since long channel nets
+on M3 read up to 60% more slew routed than estimated. The worst slice input
+edge fell from 506.5 to 260.4 ps at SS. The top's clock trunk is now routed
+alone first and held while the rest is routed, as the slice's is, and its
+share on M6 and M7 rose from 95.2% to 96.0%. The flat check reports the
+worst slice input edge at SS and FF in both modes. The slice is the same as
+in release 1.2. The rise of the block's skew in release 1.2 is explained in
+runs/block_skew.rst.
 
 Both levels give SIGNOFF PASS (28 and 29 checks), every own check passes,
 and `make signoff` ends `MAKE SIGNOFF PASS`, so the design is signed off
@@ -44,41 +49,42 @@ as a whole on this build.
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure in run R6.
+figure in run R7.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, random vertices | 2 requests/cycle (goal at least 1.99) | 2.000 | bench `test=workload` |
 | Latency without bank conflicts | at most 20 cycles | 16 isolated, 17 at most | bench `test=latency` |
-| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +34.5 ps; top +50.9 ps; flat +26.8 ps | signoff, flat run |
-| Hold at FF | slack at least 0 | slice +9.8 ps; top +8.8 ps; flat +8.8 ps | signoff, flat run |
+| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +34.5 ps; top +27.1 ps; flat +20.1 ps | signoff, flat run |
+| Hold at FF | slack at least 0 | slice +9.8 ps; top +8.0 ps; flat +6.4 ps | signoff, flat run |
 | Skew within a slice | at most 80 ps | 34.3 ps (signoff, SS), 34.5 ps (own check, SS) | signoff, clock tree check |
-| Skew across the block | at most 100 ps | 66.7 ps at SS, 47.9 ps at FF (flat run, every flip-flop of both clocks) | flat run |
-| Insertion delay | 600 ps, 700 ps on cfg_clk | slice 296.6 ps; block core_clk 438.4 ps, cfg_clk 416.8 ps (flat, SS) | clock tree check, flat run |
-| Clock-pin slew at TT | at most 60 ps | slice 35.3 ps; top 38.5 ps | signoff |
+| Skew across the block | at most 100 ps | 47.6 ps at SS, 40.6 ps at FF (flat run, every flip-flop of both clocks) | flat run |
+| Insertion delay | 600 ps, 700 ps on cfg_clk | slice 296.6 ps; block core_clk 431.2 ps, cfg_clk 414.9 ps (flat, SS) | clock tree check, flat run |
+| Clock-pin slew at TT | at most 60 ps | slice 35.3 ps; top 38.9 ps | signoff |
 | Static IR drop | 0.5% per slice, 2.5% top | slice 0.38%; top 1.26% | signoff |
 | DRC, LVS, routing | clean | slice and top: 0 DRC, LVS pass, 0 router violations | signoff |
 | Outline | slice die at most 12,900 um2, block at most 64,300 um2 | 12,860 um2 (113.4 x 113.4 um); 64,090 um2 (266.1 x 240.8 um) | signoff goals |
 | Cells per slice | about 24,000 | 26,623 placed after the tree and repair, 25,190 synthesized (WINDOW_DEPTH 10) | signoff |
-| Top's own cells | about 18,000 | 13,159 placed, 10,627 synthesized | signoff |
-| Whole block | about 114,000 cells, 18 SRAMs | 119,651 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
+| Top's own cells | about 18,000 | 13,245 placed, 10,627 synthesized | signoff |
+| Whole block | about 114,000 cells, 18 SRAMs | 119,737 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
 | Slice utilization | at most 52% | 51.6% of a 12,495 um2 core, routed | utilization check |
 | Channels between slices | at most 12 um | 11.88 and 11.88 um | utilization check |
 | Block aspect | 1.0 to 1.3 | 1.105 | utilization check |
 | SLVT share | at most 32% of instances | 0% (LVT and RVT only) | SLVT check |
 | Clock-gated flip-flops | at least 90% | slice 97.3%, top 98.2%, block 97.4% | gating check |
-| Idle over full-load power | at most 15% | 11.1% (1.427 of 12.866 mW) of standard-cell power | power check |
-| Clock trunk on its layers | at least 95% | slice 95.6% of 717.1 um on M5 and M6; top 95.2% of 1,303.0 um on M6 and M7 | rule check |
+| Idle over full-load power | at most 15% | 11.1% (1.428 of 12.885 mW) of standard-cell power | power check |
+| Clock trunk on its layers | at least 95% | slice 95.6% of 717.1 um on M5 and M6; top 96.0% of 1,300.9 um on M6 and M7 | rule check |
 | Trunk double spacing, reserved M6 tracks, padding | measured on the drawn trunk shapes, no signal wire, every listed cell | both levels clean (nearest other shape 0.096 um on M6 in the slice, 0.072 um on M7 at the top) | rule check |
 | Scan shift | every chain | 28 chains: 24 slice chains of 520 or 521, top chains of 137, 489, 489 and 488 | scan shift check |
 | Four-state reset | no control output unknown | 0 unknown cycles on every control output | four-state check |
 | Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 90.0%; top 100% and 90.0% | signoff |
 | Code coverage | lines and branches, signoff's bar of 90% | slice 100% and 100%; top 98.4% and 97.3% | signoff |
+| Edge at a slice input | at most 300 ps (budget, under the kit's 320 ps) | 260.4 ps at SS, 119.8 ps at FF, both modes (260.5 and 120.0 ps flat) | signoff, ECO check, flat run |
 | Hand-off SDC | reads back with no warning or error | 12 of 12 files | `make handoff` |
 
 ## Status
 
-Closed at release 1.2:
+Closed at release 1.3:
 
 - The specification, the port and register guide, the review tables, the
   protocol models (`make model`), the RTL, the reference model and the
@@ -86,17 +92,21 @@ Closed at release 1.2:
   frozen at commit 3110c80; since then only the count of the top's own scan
   chains changed (TOP_CHAINS 3 to 4, 28 scan ports).
 - The outline, floorplan, power grid, clock trees, routing and ECO stage of
-  both levels, with the slice trunk built as a spine with ribs, routed
-  first and held while the rest is routed.
+  both levels, with the slice trunk built as a spine with ribs, and the
+  trunk of each level routed first and held while the rest is routed.
+- The 300 ps edge budget at the slice inputs, carried by both levels'
+  Liberty models as a pin limit and met by the top at every slice input in
+  both modes at SS and FF, with the top's wires held to 90 um.
 - SIGNOFF PASS amo_slice (28 checks passed) and SIGNOFF PASS amo_top (29
-  passed) in run R6, with the locked limits compared; runs/signoff.csv holds
-  R6's figures.
+  passed) in run R7, with the locked limits compared; runs/signoff.csv holds
+  R7's figures.
 - Every own check: utilization, channels, aspect, SLVT, clock gating, idle
-  power, clock trees, flat timing, scan shift, four-state reset, the trunk
-  shares of both levels, trunk spacing on the drawn shapes, padding and
-  reserved tracks. signoff/pending is empty. `make check-cases` was run as a whole on copies of R6's databases and
-  ended `CHECK CASES PASS`, each case failing as it must (runs/release_1_2.rst,
-  section 3).
+  power, clock trees, flat timing with the slice input edges, scan shift,
+  four-state reset, the trunk shares of both levels, trunk spacing on the
+  drawn shapes, padding and reserved tracks, and the ECO checks of both
+  levels. signoff/pending is empty. `make check-cases` was run as a whole on
+  copies of R7's databases and ended `CHECK CASES PASS`, and the ECO check
+  cases of both levels failed as they must (runs/release_1_3.rst, section 4).
 - The hand-off views, the stand-alone constraints read back, the rule and
   power reports, and the integration notes (doc/integration.rst), with the
   accuracy of the slice Liberty views on boundary paths.
@@ -111,14 +121,22 @@ Closed at release 1.2:
 
 Open:
 
-- The slew at the slice inputs is not limited by the slice views. With a
-  320 ps limit on the views' input pins, the top's repair left three scan
-  inputs of one slice at up to 396 ps at SS (run R5), so the views carry no
-  pin limit, as in release 1.1, and those edges are not checked at the top
-  (runs/release_1_2.rst, section 1).
-- The slice Liberty views stay up to 10 ps optimistic on hold at FF on
-  boundary paths and carry none of the slice's OCV in their check arcs
+- The slice's sign-off times its data inputs at the BUFx2 edge of its port
+  budgets, not at the 300 ps budget. It requires a driving cell at both min
+  and max, and OpenSTA ignores an input transition on a port that has one.
+  The slice's ECO check times them at the budget in both modes at SS and FF
+  and stands in for it (setup +34.5 ps, worst slew 300.7 ps against 320 ps,
+  run R7). The top's own inputs are timed at the BUFx2 edge only, while its
+  models allow 300 ps.
+- The slice Liberty views read the slice inputs 56 to 71 ps pessimistic on
+  setup at SS, since they take the arcs at the 300 ps limit and the top
+  delivers 32 to 53 ps on those paths, and stay up to 10 ps optimistic on
+  hold at FF with none of the slice's OCV in their check arcs
   (doc/integration.rst, section 2). The flat run covers both.
+- The flat check times setup and hold in functional mode only, and reads
+  only the slice input edges in scan shift (runs/release_1_3.rst, section 5).
+- The count of the top's core_clk root balance buffers follows a rounding
+  that can change by one stage between builds (runs/block_skew.rst).
 - The slice's IR drop is 0.38% of its 0.5% share, set by the rib drivers on
   the spine row (runs/slice_ir_drop.rst). No fix was made.
 
@@ -144,11 +162,13 @@ synthesized netlist.
 ECO stage (`make slice-eco`, `make top-eco`), the top on the final slice's
 views, runs `signoff` on each level and the project's own checks
 (`make checks`), and ends with `make handoff`. It took 80 minutes on 15
-cores in run R3 and 98 minutes in runs R4 and R6. After a change that moves
+cores in run R3, 98 minutes in runs R4 and R6 and 95 minutes in run R7. After a change that moves
 the figures, `signoff` is run
 with `SLICE_SIGNOFF_ARGS=--record` and `TOP_SIGNOFF_ARGS=--record` and
 runs/signoff.csv is committed. `make check-cases` shows each own check
-failing on its bad input, and `make model` runs the protocol models.
+failing on its bad input, `make slice-eco-check-cases top-eco-check-cases`
+does the same for the ECO checks, and `make model` runs the protocol
+models.
 
 `make handoff` writes build/handoff, one folder for each level: GDS, LEF
 abstract, netlist, Liberty and SPEF for the slow, typical and fast corners,
