@@ -36,5 +36,5 @@ eco_trunk_rule core_clk {M5 M6}
 
 # The trunk keeps the wiring it was given first.
 lassign [clock_trunk_split core_clk 0] trunk_nets leaf_nets
-eco_route_and_verify $bands [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
+eco_route_and_verify $bands [clock_trunk_routed $trunk_nets]
 eco_fill_and_write

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # gates keep the trunk's rule and layers but are routed with the rest.
 lassign [clock_trunk_split core_clk] clock_nets leaf_nets
 lassign [clock_trunk_split core_clk 0] trunk_nets leaf_nets
-set routed [llength [lmap net $trunk_nets {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
+set routed [llength [clock_trunk_routed $trunk_nets]]
 if {$routed} {
   utl::info FLW 1237 "trunk first: $routed of [llength $trunk_nets] trunk nets already routed in $odb"
   exit

@@ -36,12 +36,6 @@ utl::info FLW 1232 "eco: $split leaves split, $moved hold buffers, [eco_unrouted
 global_route -end_incremental
 eco_trunk_rule {core_clk cfg_clk} {M6 M7}
 
-
 # The trunk keeps the wiring it was given first.
-set held_nets {}
-foreach port {core_clk cfg_clk} {
-  lassign [clock_trunk_split $port] nets leaf_nets
-  lappend held_nets {*}$nets
-}
-eco_route_and_verify $bands [lmap net $held_nets {expr {[$net getWire] eq "NULL" ? [continue] : $net}}] {M6 M7}
+eco_route_and_verify $bands [clock_trunk_routed [clock_trunk_nets {core_clk cfg_clk}]] {M6 M7}
 eco_fill_and_write

@@ -19,12 +19,8 @@ set block [ord::get_db_block]
 set before [$block getObstructions]
 source [file join $::env(TOP_FLOW) trunk_rule.tcl]
 
-set first_nets {}
-foreach port {core_clk cfg_clk} {
-  lassign [clock_trunk_split $port] nets leaf_nets
-  lappend first_nets {*}$nets
-}
-set routed [llength [lmap net $first_nets {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]]
+set first_nets [clock_trunk_nets {core_clk cfg_clk}]
+set routed [llength [clock_trunk_routed $first_nets]]
 if {$routed} {
   utl::info FLW 1237 "trunk first: $routed of [llength $first_nets] trunk nets already routed in $odb"
   exit

@@ -102,6 +102,21 @@ proc clock_trunk_split {port_name {blocks 1}} {
   return [list $trunk $leaf]
 }
 
+# The trunk nets below each of the ports, in the order of the ports.
+proc clock_trunk_nets {ports {blocks 1}} {
+  set nets {}
+  foreach port $ports {
+    lassign [clock_trunk_split $port $blocks] trunk leaf
+    lappend nets {*}$trunk
+  }
+  return $nets
+}
+
+# The nets among them that have a wire.
+proc clock_trunk_routed {nets} {
+  return [lmap net $nets {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
+}
+
 # Moves the global-route guides of the nets onto the given layers. The
 # detailed router otherwise joins trunk pins that lie a few microns apart on
 # M2 to M4 inside the pin guides, which the trunk layer rule counts against.
