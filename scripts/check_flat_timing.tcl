@@ -14,9 +14,8 @@ if {$mode ni {func shift}} {
 set sdc     [check_env CHECK_[string toupper $mode]_SDC]
 
 # Each mode is timed in a session of its own, so that no constraint of one
-# mode stays in force in the other. Shift is timed for its input edges only,
-# and its items carry the mode. Annotation, skew, setup and hold are taken in
-# the functional session, which reads the same netlists and SPEF.
+# mode stays in force in the other. Items of the shift session carry the
+# mode. Skew and insertion are taken in the functional session.
 if {$mode eq "shift"} {
   set prefix $prefix/shift
 }
@@ -63,6 +62,16 @@ if {![read_spef [dict get $inputs CHECK_SPEF]]} {
 # ------------------------------------------------------------------------------
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+set ::input_edge_timing 1
+
+# In shift, test_mode holds every clock gate open through its SE pin, and
+# OpenSTA passes no edge through a gate with a constant enable. No register
+# would then have a clock, and the port budgets would count from the ideal
+# edge. The SE pins are marked don't-care before the constraints are read, as
+# in the ECO check.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"]
+}
 read_sdc $sdc
 mark_tied_enables
 set_propagated_clock [all_clocks]
@@ -79,7 +88,8 @@ set netlist [read $file]
 close $file
 set netlist [string range $netlist 0 [string first endmodule $netlist]]
 
-set input_loads {}
+set input_loads   {}
+set scan_out_pins {}
 foreach {- high low name} [regexp -all -inline -line \
                              {^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;} $netlist] {
   if {$high eq ""} {
@@ -97,6 +107,9 @@ foreach statement [split $netlist ";"] {
   foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $connections] {
     if {[dict exists $input_loads $net]} {
       dict lappend input_loads $net "[string trimleft $instance \\]/$pin"
+    }
+    if {[string match {scan_out\[*\]} $net]} {
+      lappend scan_out_pins "[string trimleft $instance \\]/$pin"
     }
   }
 }
@@ -144,10 +157,6 @@ if {[llength $slices] != 4 || ![llength $edges] || [llength $unread]} {
   lassign [lindex [lsort -real -decreasing -index 0 $edges] 0] slew port load
   check $item [expr {$over == 0}] \
     "[format %.1f $slew] ps at $port (load $load), $over of [llength $edges] inputs over" $limit
-}
-
-if {$mode eq "shift"} {
-  check_finish
 }
 
 # ------------------------------------------------------------------------------
@@ -202,7 +211,31 @@ if {[regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation
 }
 
 # ------------------------------------------------------------------------------
-# Setup and hold, functional mode
+# Clocked registers
+# ------------------------------------------------------------------------------
+# A register without a clock arrival is left out of setup and hold, and out of
+# the mean arrival that the port budgets count from.
+set registers 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr registers
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+check $prefix/clocked [expr {$registers > 0 && ![llength $unclocked]}] \
+  [string trim "[llength $unclocked] of $registers register clock pins without a clock arrival\
+    [join [lrange $unclocked 0 4]]"] \
+  "every register clocked"
+if {[llength [info commands mean_clock_arrival]]} {
+  foreach clock {core_clk cfg_clk} {
+    puts "budget reference: $clock mean arrival [format %.1f [mean_clock_arrival $clock]] ps"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Setup and hold
 # ------------------------------------------------------------------------------
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -211,11 +244,48 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
+# The scan chains cross a slice edge only between the top's scan ports and
+# slice flip-flops.
+if {$mode eq "shift"} {
+  set chain_inputs  {}
+  set chain_outputs {}
+  foreach slice $slices {
+    dict for {port pins} $input_loads {
+      if {[string match scan_in* $port]} {
+        foreach pin $pins {
+          lappend chain_inputs $slice/$pin
+        }
+      }
+    }
+    foreach pin $scan_out_pins {
+      lappend chain_outputs $slice/$pin
+    }
+  }
+  report_checks -path_delay min -from [get_ports scan_in*] -through [get_pins $chain_inputs] \
+    -group_path_count 3 -format end
+  report_checks -path_delay min -through [get_pins $chain_outputs] -to [get_ports scan_out*] \
+    -group_path_count 3 -format end
+  report_checks -path_delay min -from [get_ports scan_in*] -through [get_pins $chain_inputs] -digits 1
+  report_checks -path_delay min -through [get_pins $chain_outputs] -to [get_ports scan_out*] -digits 1
+}
+
+foreach {item slack} [list setup $setup hold $hold] {
+  if {abs($slack) > 1e9} {
+    check $prefix/$item false "no constrained path ($slack)" "at least 0 ps"
+    continue
+  }
+  check $prefix/$item [expr {$slack >= 0}] "[format %.1f $slack] ps" "at least 0 ps"
+}
+if {$mode eq "shift"} {
+  check_finish
+}
+
 # ------------------------------------------------------------------------------
 # Clock skew and insertion across the block
 # ------------------------------------------------------------------------------
 # Every flip-flop of the top and of the four slices, timed from its clock
-# port. SRAM clock pins are sinks but no flip-flops.
+# port, and the top's own flip-flops alone. SRAM clock pins are sinks but no
+# flip-flops.
 set block_skew      100.0
 set block_insertion {core_clk 600.0 cfg_clk 700.0}
 set all_low  ""
@@ -223,9 +293,12 @@ set all_high ""
 foreach clock {core_clk cfg_clk} {
   set source [lindex [get_property [get_clocks $clock] sources] 0]
   set origin [get_property $source arrival_max_rise]
-  set low  ""
-  set high ""
-  set count 0
+  set low       ""
+  set high      ""
+  set count     0
+  set top_low   ""
+  set top_high  ""
+  set top_count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
       continue
@@ -238,6 +311,11 @@ foreach clock {core_clk cfg_clk} {
     set low  [expr {$low eq "" ? $time : min($low, $time)}]
     set high [expr {$high eq "" ? $time : max($high, $time)}]
     incr count
+    if {![regexp {^u_slice[0-9]+/} [get_full_name $pin]]} {
+      set top_low  [expr {$top_low eq "" ? $time : min($top_low, $time)}]
+      set top_high [expr {$top_high eq "" ? $time : max($top_high, $time)}]
+      incr top_count
+    }
   }
   if {!$count} {
     check $prefix/$clock/skew false "no clocked flip-flop" "at most $block_skew ps"
@@ -248,6 +326,12 @@ foreach clock {core_clk cfg_clk} {
   set limit [dict get $block_insertion $clock]
   check $prefix/$clock/skew [expr {$high - $low <= $block_skew}] \
     "[format %.1f [expr {$high - $low}]] ps over $count flip-flops" "at most $block_skew ps"
+  if {$top_count} {
+    check $prefix/$clock/top_skew [expr {$top_high - $top_low <= $block_skew}] \
+      "[format %.1f [expr {$top_high - $top_low}]] ps over the top's $top_count flip-flops" "at most $block_skew ps"
+  } else {
+    check $prefix/$clock/top_skew false "no clocked flip-flop in the top" "at most $block_skew ps"
+  }
   check $prefix/$clock/insertion [expr {$high <= $limit}] \
     "[format %.1f $high] ps, earliest [format %.1f $low] ps" "at most $limit ps"
 }
@@ -255,13 +339,5 @@ if {$all_low ne ""} {
   check $prefix/both_clocks/skew [expr {$all_high - $all_low <= $block_skew}] \
     "[format %.1f [expr {$all_high - $all_low}]] ps between the earliest and the latest flip-flop of either clock" \
     "at most $block_skew ps"
-}
-
-foreach {item slack} [list setup $setup hold $hold] {
-  if {abs($slack) > 1e9} {
-    check $prefix/$item false "no constrained path ($slack)" "at least 0 ps"
-    continue
-  }
-  check $prefix/$item [expr {$slack >= 0}] "[format %.1f $slack] ps" "at least 0 ps"
 }
 check_finish

@@ -194,8 +194,7 @@ CHECK_FLAT_SPEF = $(CHECK_WORK)/flat_timing.spef
 flat_spef = rm -f $(2) && $(CHECK_PYTHON) $(CHECK_SCRIPTS)/merge_spef.py \
   --top $(TOP_FINAL_SPEF) --block $(1) --output $(2)
 
-# Each mode runs in a session of its own. Shift is timed for its slice input
-# edges only.
+# Each mode runs in a session of its own.
 flat_session = $(CHECK_TOP_RUN) RUN_SCRIPT=$(CHECK_SCRIPTS)/check_flat_timing.tcl \
   CHECK_LEFS="$(SLICE_MACRO_LEFS)" CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CHECK_SLICE_NETLIST=$(SLICE_FINAL_NETLIST)
 
@@ -261,6 +260,15 @@ check-cases: | $(CHECK_WORK)/slice $(CHECK_WORK)/top $(CHECK_WORK)/cases
 	$(call check_case,flat_timing/slow/func/slice_input_edge,$$cases/flat_timing_edge.log,\
 	  $(call flat_timing,slow,$(CHECK_CASES)/flat_timing/loaded_slice_input.sdc,$$cases/flat_timing.spef) \
 	  RUN_LOG_NAME_STEM=case_flat_timing_edge) || failed=1; \
+	$(call check_case,flat_timing/slow/core_clk/top_skew,$$cases/flat_timing_top_skew.log,\
+	  $(call flat_timing,slow,$(CHECK_CASES)/flat_timing/late_top_gate.sdc,$$cases/flat_timing.spef) \
+	  RUN_LOG_NAME_STEM=case_flat_timing_top_skew) || failed=1; \
+	$(call check_case,flat_timing/slow/shift/hold,$$cases/flat_timing_shift_hold.log,\
+	  $(call flat_timing_shift,slow,$(CHECK_CASES)/flat_timing/early_scan_in.sdc,$$cases/flat_timing.spef) \
+	  RUN_LOG_NAME_STEM=case_flat_timing_shift_hold) || failed=1; \
+	$(call check_case,flat_timing/slow/shift/clocked,$$cases/flat_timing_clocked.log,\
+	  $(call flat_timing_shift,slow,$(CHECK_CASES)/flat_timing/held_scan_gate.sdc,$$cases/flat_timing.spef) \
+	  RUN_LOG_NAME_STEM=case_flat_timing_clocked) || failed=1; \
 	awk -f $(CHECK_CASES)/flat_timing/slice_side_removed.awk $(SLICE_FINAL_SPEF) > $$cases/slice_side_removed.spef && \
 	  $(call flat_spef,$$cases/slice_side_removed.spef,$$cases/flat_timing_damaged.spef) \
 	  > $$cases/flat_timing_damaged_spef.log 2>&1 || failed=1; \
