@@ -456,15 +456,26 @@ module amo_cfg
     end
   end
 
+  // Delivered responses are captured on the free-running clock, so that no
+  // input port reaches the event gate's enable, which is timed against the
+  // gate's early clock.
+  assign delivered = rsp_valid & rsp_ready;
+
+  always_ff @(posedge status_clk) begin
+    if (!core_reset_n) begin
+      won_seen_q   <= '0;
+      error_seen_q <= '0;
+    end else begin
+      won_seen_q   <= delivered & rsp_won;
+      error_seen_q <= delivered & rsp_error;
+    end
+  end
+
   // COUNT_RESET is high for two core cycles, and only its first one clears.
   assign count_clear = count_reset_q & ~count_reset_seen_q;
 
-  // Delivered responses
-  assign delivered = rsp_valid & rsp_ready;
-
-  assign event_enable = (|slice_merged) | (|slice_words) | (|slice_stalls) | (|delivered)
-                      | (|merged_q) | (|words_q) | (|stalls_q) | (|won_seen_q) | (|error_seen_q)
-                      | ~core_reset_n;
+  assign event_enable = (|slice_merged) | (|slice_words) | (|slice_stalls)
+                      | (|merged_q) | (|words_q) | (|stalls_q) | ~core_reset_n;
 
   amo_clock_gate u_event_gate (
     .clk         (core_clk),
@@ -475,17 +486,13 @@ module amo_cfg
 
   always_ff @(posedge event_clk) begin
     if (!core_reset_n) begin
-      merged_q     <= '0;
-      words_q      <= '0;
-      stalls_q     <= '0;
-      won_seen_q   <= '0;
-      error_seen_q <= '0;
+      merged_q <= '0;
+      words_q  <= '0;
+      stalls_q <= '0;
     end else begin
-      merged_q     <= slice_merged;
-      words_q      <= slice_words;
-      stalls_q     <= slice_stalls;
-      won_seen_q   <= delivered & rsp_won;
-      error_seen_q <= delivered & rsp_error;
+      merged_q <= slice_merged;
+      words_q  <= slice_words;
+      stalls_q <= slice_stalls;
     end
   end
 
