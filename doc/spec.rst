@@ -609,6 +609,20 @@ arrive at their pin's time plus the latency inside the slice, which the slice
 view gives as its clock tree path range. The top's registers are brought to
 the middle of that range by a chain of buffers at the root of the top's tree.
 
+Each root chain takes the difference between that middle, the target, and its
+registers' mean arrival as whole BUFx12 stages, rounded. Its last two stages
+are then sized, the last one first, each to the buffer (BUFx4f to BUFx24, LVT
+or RVT) that brings the mean arrival measured on the placed tree nearest to
+the target. The residual, the target less the achieved mean, is then a small
+fraction of a stage, and a change in the slice view moves the top's registers
+by about as much as it moves the target, even where the stage count changes.
+In a trial of the clock tree stage on the release 1.3 placement, ``core_clk``
+reached 409.28 ps for a target of 409.23 ps with three stages ending in
+BUFx16f and BUFx6f, where whole stages alone gave 419.9 ps. ``cfg_clk``
+reached 409.18 ps with ten BUFx12. With the target moved by -0.5, +0.06,
+-0.06 and +12 ps, no residual exceeded 0.8 ps, and the step of -0.5 ps took
+``core_clk`` to two stages at 408.32 ps.
+
 ``core_clk`` and ``cfg_clk`` are balanced to one common insertion delay, so the
 paths between them carry no more skew than the block limit. The common delay
 must meet the 600 ps of ``core_clk``, which leaves the ``cfg_clk`` limit with

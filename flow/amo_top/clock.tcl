@@ -161,7 +161,8 @@ utl::info FLW 1093 "clock: slice trunk from core_clock_entry through slice_clock
 # path, and they spread about 50 ps below it (45.6 ps of skew in run S4), so
 # the top's flip-flops are brought to 25 ps under it. First each gate's
 # branch is delayed to the latest branch of its clock, then each clock's root
-# to that target. Buffers of the tree's own type scale alike across corners.
+# to that target. Buffers of the tree's own type scale alike across corners,
+# so other cells are used only in the last two stages at each root.
 set slice_spread 50.0
 set stage_delay  24.0
 
@@ -186,10 +187,19 @@ foreach clock_pin $::slice_clock_pins {
 }
 set target [expr {$pin_arrival / $count + [view_latest_latency] - $slice_spread / 2.0}]
 
+# Whole stages of BUFx12 bring each root near the target, and the last two
+# stages are then sized to it. The residual stays well under a stage, and a
+# small change in the slice view no longer adds or removes a stage. The R
+# cells reach past the slowest L cell, which lets the two stages take up half
+# a stage either way.
+set trim_cells {BUFx12_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+
 foreach {clock net_name prefix} {core_clk core_clock_entry_net core_clk_balance cfg_clk "" cfg_clk_balance} {
   set net [expr {$net_name eq "" ? [[$block findBTerm $clock] getNet] : [$block findNet $net_name]}]
   set before [mean_register_arrival $clock]
   set stages [expr {int(round(($target - $before) / $stage_delay))}]
+  set trimmed none
   if {$stages > 0} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -197,11 +207,16 @@ foreach {clock net_name prefix} {core_clk core_clock_entry_net core_clk_balance 
         lappend loads $iterm
       }
     }
-    delay_chain $net $loads $stages $prefix
-    settle_placement
+    set trimmed [trimmed_chain $clock $net $loads $stages $prefix $target $trim_cells]
   }
-  utl::info FLW 1086 "clock: $clock registers at [format %.1f $before] ps, target [format %.1f $target] ps,\
-    $stages balance buffers, now [format %.1f [mean_register_arrival $clock]] ps"
+  set achieved [mean_register_arrival $clock]
+  set residual [expr {$target - $achieved}]
+  utl::info FLW 1087 "clock: $clock root from [format %.2f $before] ps, $stages stages ending in\
+    [join $trimmed {, }], target [format %.2f $target] ps, achieved [format %.2f $achieved] ps,\
+    residual [format %+.2f $residual] ps"
+  if {abs($residual) > $stage_delay / 4} {
+    utl::warn FLW 1100 "clock: $clock root [format %+.2f $residual] ps from its target, beyond the trimmed stages"
+  }
 }
 report_clock_latency -include_internal_latency
 
@@ -217,7 +232,10 @@ set static_inputs [get_ports {test_mode scan_en}]
 set_case_analysis 0 $static_inputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 unset_case_analysis $static_inputs
+source [file join $::env(FLOW_LIB) pin_nets.tcl]
+hold_pin_nets 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+hold_pin_nets 0
 detailed_placement
 check_placement -verbose
 global_connect

@@ -83,6 +83,37 @@ proc settle_placement {} {
   estimate_parasitics -placement
 }
 
+# Moves the loads behind a chain of BUFx12 stages and then sizes its last two
+# stages, the last one first, each to the cell of the list that brings the
+# clock's mean register arrival nearest to the target. Every size is measured
+# in the session on the legalized chain, and the list's order settles a tie.
+# Returns the cells of the last two stages.
+proc trimmed_chain {clock net loads stages prefix target cells} {
+  delay_chain $net $loads $stages $prefix
+  settle_placement
+  set block [ord::get_db_block]
+  set trimmed {}
+  for {set stage [expr {$stages - 1}]} {$stage >= max(0, $stages - 2)} {incr stage -1} {
+    set inst [$block findInst ${prefix}_$stage]
+    set best ""
+    foreach cell $cells {
+      if {![$inst swapMaster [[ord::get_db] findMaster $cell]]} {
+        utl::error FLW 1099 "clock: [$inst getName] cannot take $cell"
+      }
+      estimate_parasitics -placement
+      set error [expr {abs($target - [mean_register_arrival $clock])}]
+      if {$best eq "" || $error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    set trimmed [linsert $trimmed 0 $best]
+  }
+  settle_placement
+  return $trimmed
+}
+
 # Delays the branch of every gate of a clock to the latest branch, by buffers
 # after the gate, so that the balance costs no cell on the trunk above it.
 # With a window, only branches more than the window ahead of the latest are
