@@ -75,7 +75,24 @@ set cfg_inputs    [get_ports [list cfg_rst_n "scan_in\[$cfg_chain\]"]]
 set cfg_scan_out  [get_ports "scan_out\[$cfg_chain\]"]
 
 set_driving_cell -lib_cell $port_driver -pin Y [get_ports {core_clk cfg_clk}]
-set_driving_cell -lib_cell $port_driver -pin Y [all_inputs -no_clocks]
+# Each data input is timed at its interface's edge (constraints/input_edge.tcl)
+# by the flow's repair, the ECO check and the hand-off file. Sign-off requires
+# a driving cell at both min and max, and OpenSTA ignores
+# set_input_transition on a port that has one, so the edges replace the driver
+# at max only where ::input_edge_timing or TOP_INPUT_EDGES is set. The flow
+# reads a copy of this file and finds the edge file by TOP_INPUT_EDGES.
+if {[info exists ::env(TOP_INPUT_EDGES)]} {
+  set ::input_edge_timing 1
+  source $::env(TOP_INPUT_EDGES)
+} elseif {[info exists ::input_edge_timing]} {
+  source [file join [file dirname [info script]] input_edge.tcl]
+}
+if {[info exists ::input_edge_timing]} {
+  set_driving_cell -min -lib_cell $port_driver -pin Y [all_inputs -no_clocks]
+  set_top_input_edges
+} else {
+  set_driving_cell -lib_cell $port_driver -pin Y [all_inputs -no_clocks]
+}
 set_load $port_load [all_outputs]
 set_load $axil_load $axil_outputs
 

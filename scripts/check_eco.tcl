@@ -48,11 +48,9 @@ if {$mode eq "shift"} {
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 
-# The slice is timed with its data inputs at the input edge budget, which its
-# sign-off cannot take (constraints/input_edge.tcl).
-if {$level eq "amo_slice"} {
-  set ::input_edge_timing 1
-}
+# Each level's data inputs are timed at their edges, which sign-off cannot
+# take (constraints/input_edge.tcl).
+set ::input_edge_timing 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -21,6 +21,10 @@ TOP_RTL ?= $(addprefix $(AMO_ROOT)/,$(shell python3 -c 'import json,sys; print("
 export VERILOG_FILES     = $(filter-out %/amo_clock_gate.sv,$(TOP_RTL)) $(FLOW_LIB)/amo_clock_gate.v
 export SYNTH_BLACKBOXES  = amo_slice
 export SDC_FILE          = $(AMO_ROOT)/constraints/amo_top_func.sdc
+
+# Every stage repairs the inputs at their interface edges, which sign-off's
+# driving cell would hide (constraints/amo_top_func.sdc).
+export TOP_INPUT_EDGES   = $(AMO_ROOT)/constraints/input_edge.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # ------------------------------------------------------------------------------
@@ -151,6 +155,7 @@ export SKIP_REPORT_METRICS = 1
 # Routing and final report
 # ------------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/trunk_held.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_LIB)/trunk_release.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

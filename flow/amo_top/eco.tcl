@@ -18,7 +18,10 @@ lassign [eco_open $::env(TOP_FUNC_SDC) $static_inputs] bands slow_leaves cells n
 # Repair
 # ------------------------------------------------------------------------------
 set split [eco_split_leaves $slow_leaves]
+source [file join $::env(FLOW_LIB) pin_nets.tcl]
+hold_pin_nets 1
 set moved [eco_repair_hold $cells $::env(ECO_HOLD_MARGIN) 1]
+hold_pin_nets 0
 
 # The new nets have no wire in the SPEF (EST-0027), so slew, capacitance and
 # fanout are repaired on placement estimates, which cover every net.

@@ -59,40 +59,10 @@ foreach inst [$block getInsts] {
     incr buffered
   }
 }
-utl::info FLW 1097 "route: $buffered slice scan outputs buffered beside their pins"
-
-# ------------------------------------------------------------------------------
-# Long input nets
-# ------------------------------------------------------------------------------
-# The placer takes an input port's buffer to its loads, so a scan input on
-# the south edge that feeds a slice reached its buffer over 124 um, where the
-# slew at the buffer came 0.02 ps over the 320 ps limit in the ECO check. An
-# input port whose net spans more than 80 um gets a buffer beside its pin.
-set port_buffers 0
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
-      [$bterm getName] in {core_clk cfg_clk}} {
-    continue
-  }
-  set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] < 80 * $dbu} {
-    continue
-  }
-  set load [lindex [$net getITerms] 0]
-  if {$load eq ""} {
-    continue
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
-  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $load_pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name port_input_buffer_$port_buffers -net_name port_input_$port_buffers
-  incr port_buffers
-}
 global_connect
 detailed_placement
-utl::info FLW 1098 "route: $port_buffers long input nets buffered beside their ports"
+utl::info FLW 1097 "route: $buffered slice scan outputs buffered beside their pins"
+
+# The stage repairs hold after global routing.
+source [file join $::env(FLOW_LIB) pin_nets.tcl]
+hold_pin_nets 1

@@ -96,5 +96,5 @@ set lib $out/amo_slice_$view.lib
 write_timing_model -library_name amo_slice_$view -cell_name amo_slice $lib
 
 source [file join $::env(FLOW_LIB) liberty_limits.tcl]
-liberty_input_transition $lib $slice_input_edge
+liberty_input_transition $lib [list * $slice_input_edge]
 utl::info FLW 1054 "slice views: $lib from $stage"

@@ -13,10 +13,11 @@ set_output_delay -clock core_clk 0 [get_ports -filter "direction == output" {req
 set_input_delay  -clock cfg_clk  0 [get_ports -filter "direction == input" {axil_* cfg_rst_n}]
 set_output_delay -clock cfg_clk  0 [get_ports -filter "direction == output" axil_*]
 
-# Setup arcs are taken at the top input edge budget, which the view also sets
-# as the transition limit of its input pins, and hold arcs at an ideal edge.
+# Setup arcs are taken at each interface's input edge, which the view also
+# sets as the transition limit of its input pins, and hold arcs at an ideal
+# edge. The clock pins get no limit of their own.
 source [file join [file dirname [info script]] .. .. constraints input_edge.tcl]
-set_input_transition -max $top_input_edge [all_inputs -no_clocks]
+set_top_input_edges
 
 # Functional views. Scan is the chip's test mode and is not modelled.
 set_case_analysis 0 [get_ports {test_mode scan_en}]

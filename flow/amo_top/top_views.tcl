@@ -63,5 +63,5 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name amo_top_$view -cell_name amo_top $out/amo_top_$view.lib
 source [file join $::env(FLOW_LIB) liberty_limits.tcl]
-liberty_input_transition $out/amo_top_$view.lib $top_input_edge
+liberty_input_transition $out/amo_top_$view.lib $top_input_edges
 utl::info FLW 1062 "top views: $out/amo_top_$view.lib"

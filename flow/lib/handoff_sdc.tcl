@@ -24,11 +24,9 @@ read_spef $::env(HANDOFF_SPEF)
 source [file join $::env(FLOW_LIB) built_tree.tcl]
 set ::env(SIGNOFF_MODE) $mode
 
-# The slice's file states its input edge budget at max, as its ECO check
-# times it (constraints/input_edge.tcl).
-if {$level eq "amo_slice"} {
-  set ::input_edge_timing 1
-}
+# Each file states the input edges at max, as the ECO check times them
+# (constraints/input_edge.tcl).
+set ::input_edge_timing 1
 read_built_tree_sdc [file join $::env(FLOW_LIB) .. .. constraints ${level}_$mode.sdc]
 
 set written $out.written

@@ -1,17 +1,49 @@
 # ==============================================================================
-# liberty_limits.tcl : transition limit on a written model's inputs
+# liberty_limits.tcl : transition limits on a written model's inputs
 # ==============================================================================
 
 # write_timing_model gives the pins no transition limit of their own, so the
-# edge budget at which the setup arcs were taken is written on every input.
-proc liberty_input_transition {lib limit} {
+# edge at which the setup arcs were taken is written on each input pin and
+# bus. Edges are pairs of a pattern list and an edge in ps, as in
+# constraints/input_edge.tcl, the first match counting. A pin that matches
+# no pattern gets no limit.
+proc liberty_input_transition {lib edges} {
   set file [open $lib]
-  set text [read $file]
+  set lines [split [read $file] \n]
   close $file
-  if {![regsub -all {\n(\s*)direction : input;\n} $text "&\\1max_transition : $limit;\n" text]} {
+
+  set name  ""
+  set count 0
+  set text  {}
+  foreach line $lines {
+    lappend text $line
+    if {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      continue
+    }
+    if {![regexp {^(\s*)direction : input;} $line -> indent]} {
+      continue
+    }
+    if {$name eq ""} {
+      utl::error FLW 1056 "views: an input direction outside any pin in $lib"
+    }
+    set limit ""
+    foreach {patterns edge} $edges {
+      foreach pattern $patterns {
+        if {$limit eq "" && [string match $pattern $name]} {
+          set limit $edge
+        }
+      }
+    }
+    if {$limit ne ""} {
+      lappend text "${indent}max_transition : $limit;"
+      incr count
+    }
+  }
+  if {!$count} {
     utl::error FLW 1055 "views: no input pin in $lib"
   }
   set file [open $lib w]
-  puts -nonewline $file $text
+  puts -nonewline $file [join $text \n]
   close $file
+  return $count
 }
