@@ -232,10 +232,7 @@ set static_inputs [get_ports {test_mode scan_en}]
 set_case_analysis 0 $static_inputs
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 unset_case_analysis $static_inputs
-source [file join $::env(FLOW_LIB) pin_nets.tcl]
-hold_pin_nets 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-hold_pin_nets 0
 detailed_placement
 check_placement -verbose
 global_connect

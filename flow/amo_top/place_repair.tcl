@@ -27,10 +27,7 @@ set_case_analysis 0 $static_inputs
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) \
   -repair_tns $::env(TOP_TNS_PERCENT) -verbose
 unset_case_analysis $static_inputs
-source [file join $::env(FLOW_LIB) pin_nets.tcl]
-hold_pin_nets 1
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -verbose
-hold_pin_nets 0
 
 # ------------------------------------------------------------------------------
 # Legalize again

@@ -62,7 +62,3 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 utl::info FLW 1097 "route: $buffered slice scan outputs buffered beside their pins"
-
-# The stage repairs hold after global routing.
-source [file join $::env(FLOW_LIB) pin_nets.tcl]
-hold_pin_nets 1

@@ -1,12 +1,11 @@
 # ==============================================================================
-# pin_nets.tcl : input pin nets held through hold repair
+# pin_nets.tcl : input pin nets held against repair
 # ==============================================================================
 
-# Hold repair put its delay cells on the nets from the input pins to the port
-# buffers, where one delays every path from that input (a HB4xp67 at the pin
-# of rsp1_ready took 105 ps at SS from its path into u_cfg/u_event_gate).
-# These nets are held while hold is repaired, so that the buffers go behind
-# the port buffers, on the branches that need them. They are released again
+# Repair removed port buffers and put delay cells on the nets from the input
+# pins to them. At a pin a 300 ps input edge then met a long wire (358 ps at a
+# repeater 60 um out), and a delay cell ahead of a port buffer delayed every
+# path from that input. Held nets are left as they are. They are released
 # before anything that reconnects them, such as the trunk's own route.
 proc hold_pin_nets {held} {
   set count 0
