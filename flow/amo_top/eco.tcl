@@ -20,6 +20,15 @@ lassign [eco_open $::env(TOP_FUNC_SDC) $static_inputs] bands slow_leaves cells n
 set split [eco_split_leaves $slow_leaves]
 source [file join $::env(FLOW_LIB) pin_nets.tcl]
 hold_pin_nets 1
+
+# Setup is repaired on the extracted parasitics, with the static test inputs
+# at 0, by threshold voltage and size only. The scan inputs' paths into the
+# slices, whose views take setup at the 300 ps edge, came out up to 13 ps
+# short when routed, where the estimates before routing had met them.
+set_case_analysis 0 [get_ports $static_inputs]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap,sizeup,swap -verbose
+unset_case_analysis [get_ports $static_inputs]
+
 set moved [eco_repair_hold $cells $::env(ECO_HOLD_MARGIN) 1]
 hold_pin_nets 0
 

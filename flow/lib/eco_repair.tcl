@@ -40,16 +40,23 @@ proc eco_report {label {static_inputs {}}} {
   }
 }
 
-# 1 when hold is under the margin or a leaf is slow.
-proc eco_needed {margin slow_leaves} {
-  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  return [expr {$hold < $margin || [llength $slow_leaves]}]
+# 1 when hold is under the margin or a leaf is slow, or where static inputs
+# are named, when setup with them at 0 is negative.
+proc eco_needed {margin slow_leaves {static_inputs {}}} {
+  set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup 0
+  if {[llength $static_inputs]} {
+    set_case_analysis 0 [get_ports $static_inputs]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    unset_case_analysis [get_ports $static_inputs]
+  }
+  return [expr {$hold < $margin || [llength $slow_leaves] || $setup < 0}]
 }
 
 # A level with nothing to repair is written as it was read, and the session
 # ends there.
-proc eco_write_unchanged_unless_needed {slow_leaves} {
-  if {[eco_needed $::env(ECO_HOLD_MARGIN) $slow_leaves]} {
+proc eco_write_unchanged_unless_needed {slow_leaves {static_inputs {}}} {
+  if {[eco_needed $::env(ECO_HOLD_MARGIN) $slow_leaves $static_inputs]} {
     return
   }
   utl::info FLW 1227 "eco: hold above $::env(ECO_HOLD_MARGIN) ps and no clock pin above\
@@ -79,7 +86,7 @@ proc eco_open {sdc {static_inputs {}}} {
   eco_report before $static_inputs
 
   set slow_leaves [eco_slow_leaves $::env(ECO_CLOCK_SLEW)]
-  eco_write_unchanged_unless_needed $slow_leaves
+  eco_write_unchanged_unless_needed $slow_leaves $static_inputs
 
   remove_fillers
   set cells [eco_cells]
