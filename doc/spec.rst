@@ -621,7 +621,9 @@ reached 409.28 ps for a target of 409.23 ps with three stages ending in
 BUFx16f and BUFx6f, where whole stages alone gave 419.9 ps. ``cfg_clk``
 reached 409.18 ps with ten BUFx12. With the target moved by -0.5, +0.06,
 -0.06 and +12 ps, no residual exceeded 0.8 ps, and the step of -0.5 ps took
-``core_clk`` to two stages at 408.32 ps.
+``core_clk`` to two stages at 408.32 ps. In run R8 the residuals were
++0.06 ps on ``core_clk`` (two stages ending in BUFx10 and BUFx6f) and
++0.17 ps on ``cfg_clk`` (ten stages ending in two BUFx8), all LVT.
 
 ``core_clk`` and ``cfg_clk`` are balanced to one common insertion delay, so the
 paths between them carry no more skew than the block limit. The common delay

@@ -78,6 +78,15 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    R7a   amo_slice   stopped    --       --     --          --        --     113.4 x 113.4       9c08f38, budget file missing in synthesis
    R7    amo_slice   ECO        +34.5    0      +9.8        0         0      113.4 x 113.4       9acdb72 release 1.3, SIGNOFF PASS, 95.6%
    R7    amo_top     ECO        +27.1    0      +8.0        0         0      266.1 x 240.8       9acdb72 release 1.3, SIGNOFF PASS, 96.0%
+   P6    amo_top     ECO        +14.4    0      +7.7        0         0      266.1 x 240.8       top at its input edges, slew fail at scan_in
+   P7    amo_top     stopped    --       --     --          --        --     266.1 x 240.8       held pin nets reconnected by the trunk route
+   P8    amo_top     ECO        +2.3     0      +8.6        0         0      266.1 x 240.8       port buffers, root balance sized, flat -16.1
+   P9    amo_top     ECO        +13.4    0      +8.1        0         0      266.1 x 240.8       gate balance ahead of gates, flat +1.0
+   P10   amo_top     ECO        -8.9     --     +8.4        0         0      266.1 x 240.8       event capture on the free clock, 6 threads
+   P11   amo_top     ECO        -13.0    --     +6.7        0         0      266.1 x 240.8       b67743b, port buffers beside their pins
+   P12   amo_top     ECO        +11.7    0      +6.7        0         0      266.1 x 240.8       e6fbcf4, ECO setup repair on P11
+   R8    amo_slice   ECO        +34.5    0      +9.8        0         0      113.4 x 113.4       e6fbcf4 release 1.4, SIGNOFF PASS, 95.6%
+   R8    amo_top     ECO        +55.4    0      +6.7        0         0      266.1 x 240.8       e6fbcf4 release 1.4, SIGNOFF PASS, 95.4%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -111,6 +120,13 @@ alone on P4's global route, and they and P4 give the share on the 44 trunk
 nets of both clocks. R7a stopped in the slice's synthesis, which read a copy
 of the slice constraints without the budget file beside it.
 
+Runs P6 to P12 rebuild the top from synthesis on R7's slice
+(runs/top_input_edge.rst), and their ECO rows give the ECO check at the
+top's interface edges, setup at SS and hold at FF, where the R rows give the
+sign-off at the BUFx2 edge. P7 stopped in the trunk stage, P10 ran at 6
+threads, and P8 and P9 were also read by the flat check. P11 and P12 are the
+top of R8's commit before and after its last change, and R8 repeated P12.
+
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
 parasitics extracted by the sign-off command, and S4 the same on the slice's
 rebuild. T3 gives the global route's own timing, T5 the project's flat run
@@ -139,3 +155,7 @@ The records are kept beside this table, one per decision:
 - Block clock skew of release 1.2 (runs R4 and R6)
 - Slice input edges (runs R5, R6, P1 to P5, T12 and T13)
 - Release 1.3 build (runs R7a and R7)
+- Flat timing in scan shift (run R7)
+- Top input edges (runs P6 to P12 and R8)
+- Top root balance (run R8)
+- Release 1.4 build (run R8)

@@ -33,15 +33,15 @@ amo_top,bench_requests_per_cycle,2
 amo_top,bench_spread_max_latency_cycles,16
 amo_top,bench_workload_end_ns,6633.8
 amo_top,bench_workload_start_ns,1633.8
-amo_top,cell_area_um2,1799.01
+amo_top,cell_area_um2,1823.97
 amo_top,core_area_um2,63000.1
 amo_top,die_area_um2,64090.4
 amo_top,excepted_endpoints,0
 amo_top,exceptions,4
-amo_top,hold_slack_ns,0.008042
+amo_top,hold_slack_ns,0.006683
 amo_top,period_ns,1.25
-amo_top,power_mw,84.4784
-amo_top,setup_slack_ns,0.027124
-amo_top,synth_cells,10627
+amo_top,power_mw,84.5522
+amo_top,setup_slack_ns,0.055449
+amo_top,synth_cells,10658
 amo_top,timed_endpoints,7346
-amo_top,wire_length_um,130611
+amo_top,wire_length_um,130759
