@@ -70,7 +70,7 @@ parasitics, so every arc and the clock tree path of ``core_clk`` run through
 the slices' own trees.
 
 The slice's Liberty models were compared path by path with a flat analysis
-of both levels on the final layout of run R7. The top was timed on the
+of both levels on the final layout of run R8. The top was timed on the
 models that it was built with, as sign-off loads them (one corner a session,
 the model of that corner, the committed SDC of the mode, propagated clocks
 and the top's SPEF). The flat analysis linked the final netlists of both
@@ -82,47 +82,60 @@ SS and FF. A model's setup and hold values are single numbers, not tables of
 the input edge, so setup is taken at the 300 ps input edge budget (section
 6) and hold at an ideal edge. Against the flat analysis:
 
-.. table:: Accuracy of the slice Liberty models on boundary paths, run R7
+.. table:: Accuracy of the slice Liberty models on boundary paths, run R8
 
    ================================  =========  ===============================================
    Paths                             Check      Model against flat
    ================================  =========  ===============================================
-   into a slice, scan inputs         setup, SS  56.1 to 63.6 ps pessimistic
-   into a slice, reset and control   setup, SS  59.5 to 70.6 ps pessimistic
-   out of a slice                    setup, SS  3.2 ps pessimistic to 4.4 ps optimistic
-   into a slice, scan inputs         hold, FF   6.4 ps pessimistic to 1.2 ps optimistic
-   into a slice, from the dispatch   hold, FF   1.6 ps pessimistic to 9.8 ps optimistic (no
+   into a slice, scan inputs         setup, SS  52.4 to 57.0 ps pessimistic
+   into a slice, reset and control   setup, SS  59.7 to 70.0 ps pessimistic
+   out of a slice                    setup, SS  11.8 ps pessimistic to 4.4 ps optimistic (the
+                                                pessimistic ones end at ``scan_out``)
+   into a slice, scan inputs         hold, FF   5.1 to 14.2 ps pessimistic
+   into a slice, from the dispatch   hold, FF   1.5 ps pessimistic to 9.9 ps optimistic (no
                                                 OCV on the slice's own clock and data paths)
-   out of a slice                    hold, FF   4.2 to 6.9 ps optimistic (one clock-to-output
+   out of a slice                    hold, FF   9.4 to 13.8 ps optimistic (one clock-to-output
                                                 table, from the late analysis)
    ================================  =========  ===============================================
 
-The top drives the slice inputs of these paths with edges of 32 to 53 ps at
-SS. At such edges the slice's input hold buffers are much faster than at 300
-ps, so the setup arcs read 81 to 88 ps more than the slice takes. The OCV of
-the slice's own paths, which the arcs leave out, takes 6 to 22 ps of this
-back. The worst edge at any slice input of R7 is 260.5 ps (``sreq1_addr[6]``
-of ``u_slice2``), within the limit. The models of release 1.1 took setup at
-an ideal edge and read 74.7 to 171.4 ps optimistic on the slice scan inputs
-at SS. At hold the ideal edge and the missing OCV nearly cancel on the scan
-inputs. Scan shift gives the same figures within 2.8 ps on these paths.
+The differences are the same when the top's inputs are timed at their
+interface edges (section 6) in both analyses. The top drives the slice
+inputs of these paths with edges of 28 to 50 ps at SS. At such edges the
+slice's input hold buffers are much faster than at 300 ps, so the setup arcs
+read 82 to 89 ps more than the slice takes. The OCV of the slice's own
+paths, which the arcs leave out, takes 16 to 22 ps of this back. The worst
+edge at any slice input of R8 is 253.1 ps (``sreq1_bit[2]`` of
+``u_slice2``), within the limit. The models of release 1.1 took setup at an
+ideal edge and read 74.7 to 171.4 ps optimistic on the slice scan inputs at
+SS. At hold on the scan inputs the ideal edge costs the models 15 to 24 ps
+and the missing OCV gives them 12.5 to 13.2 ps, so they read pessimistic
+there. Scan shift gives the same differences on these paths within 0.01 ps.
 
-The top's own setup at SS is +27.1 ps on the models, as its sign-off reads
-it, and +20.1 ps flat, as the flat timing check reads it. Both are the same
-path, from ``rsp0_ready`` to the enable of the clock gate
-``u_cfg/u_event_gate``, which lies in the top, and the cells and wires of
-the path have the same delays in both. The 7.0 ps difference comes from the
-reference of the port budgets, the register whose clock arrival is nearest
-the mean of its clock. At the top alone that mean covers the top's own
-flip-flops and picks ``u_rob1/head_q[3]`` (403.9 ps), while flat it also
-covers the slices' and picks a window register of ``u_slice3`` (410.9 ps).
-The same reference moves the scan input paths by 7.0 ps. Their worst,
-``scan_in[20]`` into ``u_slice3``, has +67.2 ps on the models and +129.6 ps
-flat. At FF the top reads hold +8.0 ps on the models and +6.4 ps flat. The
-flat worst is the input ``req0_vertex[10]`` of the top, which reads +11.7 ps
-on the models, again through the budget reference.
+The difference on the paths that start or end at a port of the top includes
+the reference of the port budgets, the register whose clock arrival is
+nearest the mean of its clock. At the top alone that mean covers the top's
+own flip-flops and picks ``u_rob0/g_group[6].won_q[1]`` (390.2 ps at SS),
+while flat it also covers the slices' and picks
+``u_slice2/g_bank[0].u_rmw/mod_forward`` (405.8 ps). The top's own
+flip-flops receive ``core_clk`` earlier than the slices' (section 4), so at
+SS the reference moves these paths by 15.6 ps, in favour of the models on
+the scan inputs and against them on the paths to ``scan_out``. At FF it
+takes 3.2 ps from the hold of the scan inputs on the models.
 
-An integrator who times the top on these models should keep about 10 ps of
+The top's worst setup at SS on the models, as its sign-off reads it,
+is +55.4 ps, on ``scan_in[6]`` into ``u_slice1``. Flat, the same path
+has +108.4 ps, and the worst flat setup, +34.5 ps, lies inside the
+slices, where the slice's own sign-off reads the same figure. At the
+interface edges of section 6, as the top's ECO check and the flat
+timing check take them, the path has +11.7 ps on the models and +64.7
+ps flat. The top's own worst path, from ``u_ingress0/in_vertex_q[0]``
+to the enable of the clock gate
+``u_dispatch/g_lane[0].g_slice[3].u_channel_gate``, has +89.9 ps in
+both, within 0.01 ps. At FF the top reads hold +6.7 ps on the models
+and flat, on the same path in the top, the scan input of
+``u_dispatch/g_lane[0].credit_q[1]``.
+
+An integrator who times the top on these models should keep about 15 ps of
 hold margin at FF at the slice boundary, or time it flat. The setup arcs
 hold for every edge up to the limit, which the models carry as
 ``max_transition`` on every input pin, so the top's timing checks the edge
@@ -209,36 +222,43 @@ port drives the top's own tree and the trunk to the four slice clock pins.
 top. The insertion delays from each port to the block's flip-flops are
 listed below, from the flat run of both levels on the final layout under the
 committed functional constraints, with their 5% derate and a BUFx2 driving
-each clock port.
+each clock port. The skew is given over every flip-flop of the clock and
+over the top's own flip-flops alone.
 
-.. table:: Insertion delay, flat run R7
+.. table:: Insertion delay and skew, flat run R8
 
-   ==============  ======  ============  ============  =============================
-   Clock           Corner  Earliest      Latest        Flip-flops
-   ==============  ======  ============  ============  =============================
-   ``core_clk``    SS      383.6 ps      431.2 ps      13,958 (slices and top)
-   ``core_clk``    FF      227.8 ps      268.4 ps      13,958
-   ``cfg_clk``     SS      392.3 ps      414.9 ps      137 (configuration slave)
-   ``cfg_clk``     FF      228.6 ps      242.4 ps      137
-   ==============  ======  ============  ============  =============================
+   ==============  ======  ========  ========  ==========  ========  =========================================
+   Clock           Corner  Earliest  Latest    Block skew  Top skew  Flip-flops
+   ==============  ======  ========  ========  ==========  ========  =========================================
+   ``core_clk``    SS      362.2 ps  429.4 ps  67.2 ps     52.5 ps   13,958 in the slices and top, 1,466 in the top
+   ``core_clk``    FF      216.4 ps  262.8 ps  46.4 ps     37.4 ps   13,958 and 1,466
+   ``cfg_clk``     SS      396.4 ps  417.2 ps  20.8 ps     20.8 ps   137, all in the configuration slave
+   ``cfg_clk``     FF      231.4 ps  243.3 ps  11.9 ps     11.9 ps   137
+   ==============  ======  ========  ========  ==========  ========  =========================================
+
+The limit is 100 ps for both skews, and the skew between the earliest and
+the latest flip-flop of either clock is that of ``core_clk`` at both corners.
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers of each clock, which is the latency that the chip must
 balance to: the chip's registers that exchange data with the block must see
 their clock edge at the block's clock port plus that latency. Sign-off of
-run R7 reports a clock latency of 373.9 ps for the top at SS. The Liberty
-models of ``amo_top`` give the range of each clock at every corner as its
-clock tree path, listed below, from the earliest to the latest clock pin of
-the model (the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-R7's hand-off models).
+run R8 reports a clock latency of 375.9 ps for the top at SS, which is the
+mean arrival of ``cfg_clk``. The mean arrival of ``core_clk`` is 361.4 ps at
+the top's own registers, as sign-off counts it, and 376.0 ps over the
+registers of both levels, as the flat run counts it. The Liberty models of
+``amo_top`` give the range of each clock at every corner as its clock tree
+path, listed below, from the earliest to the latest clock pin of the model
+(the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of R8's
+hand-off models).
 
-.. table:: Clock tree path of the ``amo_top`` Liberty models, run R7
+.. table:: Clock tree path of the ``amo_top`` Liberty models, run R8
 
    ==============  ==================  ==================  ==================
    Clock           SS                  TT                  FF
    ==============  ==================  ==================  ==================
-   ``core_clk``    286.7 to 400.8 ps   223.7 to 300.5 ps   188.2 to 251.2 ps
-   ``cfg_clk``     344.4 to 376.6 ps   255.2 to 278.4 ps   205.0 to 223.1 ps
+   ``core_clk``    265.4 to 398.9 ps   200.5 to 298.9 ps   164.7 to 245.7 ps
+   ``cfg_clk``     348.0 to 379.2 ps   258.2 to 280.2 ps   207.4 to 224.2 ps
    ==============  ==================  ==================  ==================
 
 The models are written without derate or driving cell, so they read lower
@@ -277,8 +297,9 @@ cancelled clear, so software must write ``CONTROL.CLEAR`` and wait for
 ===============
 
 The block assumes the boundary conditions below. Delays count from the mean
-clock arrival at the block's registers of the interface's clock, and every
-input is driven by ``BUFx2_ASAP7_75t_R`` in the top's constraints.
+clock arrival at the block's registers of the interface's clock. In the
+top's constraints every input is driven by ``BUFx2_ASAP7_75t_R``, and each
+data input takes the edge of its interface at max (below).
 
 .. table:: Port budgets in functional mode
 
@@ -300,29 +321,67 @@ side must hold each input for at least the block's hold requirement, which
 the Liberty models give. In scan shift every port has 2,000 ps of the
 10,000 ps scan period on each side.
 
-The edge at each input is limited as listed below. Each level's Liberty
-models carry the limit as ``max_transition`` on every input pin and take
-their setup arcs at that edge, and the budgets are set in
+Each data input of the top is timed at the edge of the interface that
+drives it, as listed below, and every data input of a slice at 300 ps, which
+the top must deliver. The top's flow repairs its inputs at these edges, and
+the ECO check of each level, the flat timing check and the hand-off
+constraints time them there at max, with the BUFx2 driving cell at min. The
+Liberty models of each level carry each input pin's edge as its
+``max_transition`` and take their setup arcs at it. The edges are set in
 constraints/input_edge.tcl.
 
-.. table:: Input edges of each level
+.. table:: Input edges
 
-   ==============  ===========================  ===========================  ==============
-   Level           Early analysis (hold)        Late analysis (setup)        Model limit
-   ==============  ===========================  ===========================  ==============
-   ``amo_top``     BUFx2 driving cell           BUFx2 driving cell           300 ps
-   ``amo_slice``   BUFx2 driving cell           300 ps input transition      300 ps
-   ==============  ===========================  ===========================  ==============
+   ==================  ===========================================  ==========  ===================================================
+   Inputs              Pins                                         Edge        Source
+   ==================  ===========================================  ==========  ===================================================
+   requests            ``reqP_valid``, ``reqP_vertex``,             150 ps      output stage of the adjacent packet pipeline,
+                       ``reqP_tag``, ``reqP_op``                                within about 50 um of the pin
+   responses           ``rspP_ready``                               150 ps      output stage of the adjacent packet pipeline
+   AXI4-Lite           ``axil_*`` inputs                            300 ps      distant configuration hub, through repeaters up
+                                                                                to 90 um apart
+   test inputs         ``test_mode``, ``scan_en``, ``scan_in[*]``   300 ps      the chip's test controller, through repeaters
+   resets              ``core_rst_n``, ``cfg_rst_n``                300 ps      the chip's reset controller, through repeaters
+   clocks              ``core_clk``, ``cfg_clk``                    BUFx2       timed with the BUFx2 driving cell, no limit in
+                                                                                the models
+   slice data inputs   every input of ``amo_slice`` but its clock   300 ps      the top
+   ==================  ===========================================  ==========  ===================================================
 
-The slice's sign-off keeps the BUFx2 driving cell at both edges, because it
-requires a driving cell at min and max and OpenSTA ignores an input
-transition on a port that has one. The slice's ECO check, which runs in both
-modes at SS and FF on the final layout, and its hand-off constraints use the
-300 ps edge at max. The top must deliver every slice input within that edge,
-and its own ECO check and sign-off hold the slice pins to the models' limit.
-A chip that drives the block must keep every input edge within 300 ps. The
-top's own timing was signed off at the BUFx2 edge, and its models' setup
-arcs cover edges up to the limit.
+The worst slack from the inputs of each interface at these edges is listed
+below for run R8, timed as the ECO check times it, on each level's final
+database and SPEF with the slice as its Liberty models at the top. The first
+two columns are functional mode.
+
+.. table:: Slack from the inputs at their edges, run R8
+
+   ==================  ===========  ===========  =================  ================
+   Inputs              Setup, SS    Hold, FF     Shift setup, SS    Shift hold, FF
+   ==================  ===========  ===========  =================  ================
+   requests            +208.2 ps    +15.5 ps     +7,508.2 ps        +15.5 ps
+   responses           +196.4 ps    +22.6 ps     +7,496.4 ps        +22.6 ps
+   AXI4-Lite           +521.3 ps    +14.5 ps     +7,321.3 ps        +14.5 ps
+   test inputs         +11.7 ps     +86.0 ps     +7,311.7 ps        +86.0 ps
+   resets              +93.9 ps     +11.3 ps     +7,393.9 ps        +11.3 ps
+   slice data inputs   +298.1 ps    +20.3 ps     +7,548.1 ps        +20.3 ps
+   ==================  ===========  ===========  =================  ================
+
+The worst setup of the test inputs is that of ``scan_in[6]`` into
+``u_slice1``, through the slice model's setup arc at 300 ps, which reads
+52.9 ps more flat (section 2). Hold is the same in both modes, because the
+minimum delays and the early edges are.
+
+The sign-off of both levels keeps the BUFx2 driving cell at both edges,
+because its constraint check requires a driving cell at min and max and
+OpenSTA ignores an input transition on a port that has one. Sign-off 1.6d
+still fails its driver check in both modes (``no set_driving_cell for both
+edges, min and max``) when the edges take the driving cell's place at max.
+The ECO check of each level, which runs in both modes at SS and FF on the
+final layout, stands in for it at the edges. At the BUFx2 edge the top's
+sign-off reads setup +55.4 ps at SS and hold +6.7 ps at FF, and the
+slice's +34.5 ps and +9.8 ps. The top's sign-off and ECO check hold every
+slice pin to the models' 300 ps limit, and the flat timing check measures
+the edge there (section 2). A chip that drives the block must keep every
+input within the edge of its interface.
 
 7. Power
 ========
@@ -348,15 +407,15 @@ M9 straps: 50 sites for ``VDD`` and 49 for ``VSS``, whose positions are
 given in the block's sign-off configuration, and the chip must connect every
 site. The static IR-drop budget of each rail is 3% of the supply, split into
 2.5% at the top and 0.5% in each slice, because the two drops add. Sign-off
-of run R7 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
+of run R8 read 1.26% at the top and 0.38% in a slice. The chip's own drop up
 to the bump is outside this budget. The macro currents behind these figures
 are taken as 3 mW for each fakeram_256x64 and 2 mW for each
 fakeregfile_128x64.
 
-The standard-cell power of the block in run R7, from the power report, is
-12.89 mW over the sustained workload and 1.43 mW in idle with the clocks
+The standard-cell power of the block in run R8, from the power report, is
+12.96 mW over the sustained workload and 1.44 mW in idle with the clocks
 running (11.1%, against the limit of 15%). A slice takes 2.22 mW and
-0.23 mW (10.3%), and the top's own cells 3.99 mW and 0.51 mW (12.8%). Of the
+0.23 mW (10.3%), and the top's own cells 4.06 mW and 0.52 mW (12.9%). Of the
 block's flip-flops 97.4% sit behind clock gates.
 
 8. Reserved routing tracks
@@ -379,8 +438,8 @@ clock trunk on its assigned layers (M5 and M6 in a slice, M6 and M7 at the
 top), the padding of every flip-flop and every cell with five or more signal
 pins, the signal wires on the reserved M6 tracks, and the double spacing of
 the trunk, measured from each drawn trunk shape to the nearest shape of
-another net on its layer. In run R7 the trunk share was 95.6% in the slice
-and 96.0% at the top, against 95%, and the rest of the report passes. Both
+another net on its layer. In run R8 the trunk share was 95.6% in the slice
+and 95.4% at the top, against 95%, and the rest of the report passes. Both
 levels route their trunk alone before the other nets and hold it while
 they are routed.
 
