@@ -93,4 +93,20 @@ section 2.
 4. Check cases
 ==============
 
-CASES
+``make check-cases`` was run as a whole from a clone of commit e6fbcf4 on
+copies of R8's databases, and every one of its 24 cases failed its check as
+it must, the three new flat cases among them. It ended ``CHECK CASES PASS``
+after 29 min 28 s. The ECO check cases of both levels, run on the same
+copies, failed as they must, five at each level, the new
+``interface_edge_over`` among them:
+
+.. code-block:: text
+
+   CASE flat_timing/slow/core_clk/top_skew: failed as it must
+   CASE flat_timing/slow/shift/hold: failed as it must
+   CASE flat_timing/slow/shift/clocked: failed as it must
+   CHECK CASES PASS
+   CASE interface_edge_over: eco_slew failed as it must   (amo_slice)
+   CHECK eco_slew: FAIL shift slow: 62 violations, worst slack -280.73 ps at hold2379/A (0)
+   CASE interface_edge_over: eco_slew failed as it must   (amo_top)
+   CHECK eco_slew: FAIL shift slow: 93 violations, worst slack -280.52 ps at input423/A (0)
