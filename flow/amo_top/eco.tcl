@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : hold and clock slew repair of the routed top
+# eco.tcl : setup, hold and clock slew repair of the routed top
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -22,7 +22,7 @@ source [file join $::env(FLOW_LIB) pin_nets.tcl]
 hold_pin_nets 1
 
 # Setup is repaired on the extracted parasitics, with the static test inputs
-# at 0, by threshold voltage and size only. The scan inputs' paths into the
+# at 0, by threshold voltage, size and pin swaps. The scan inputs' paths into the
 # slices, whose views take setup at the 300 ps edge, came out up to 13 ps
 # short when routed, where the estimates before routing had met them.
 set_case_analysis 0 [get_ports $static_inputs]
