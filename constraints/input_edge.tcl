@@ -24,17 +24,23 @@ set top_input_edges {
   {core_rst_n cfg_rst_n}          300
 }
 
-# The edge of one top input port, or "" for a port outside every interface,
-# such as a clock.
-proc top_input_edge {port} {
-  foreach {patterns edge} $::top_input_edges {
+# The edge of the first pair of a list like the one above whose patterns
+# match the name, or "" where none does.
+proc input_edge_of {edges name} {
+  foreach {patterns edge} $edges {
     foreach pattern $patterns {
-      if {[string match $pattern $port]} {
+      if {[string match $pattern $name]} {
         return $edge
       }
     }
   }
   return ""
+}
+
+# The edge of one top input port, or "" for a port outside every interface,
+# such as a clock.
+proc top_input_edge {port} {
+  return [input_edge_of $::top_input_edges $port]
 }
 
 # Sets each interface's edge on the top's data inputs, at max only.

@@ -7,6 +7,8 @@
 # bus. Edges are pairs of a pattern list and an edge in ps, as in
 # constraints/input_edge.tcl, the first match counting. A pin that matches
 # no pattern gets no limit.
+source [file join $::env(FLOW_LIB) .. .. constraints input_edge.tcl]
+
 proc liberty_input_transition {lib edges} {
   set file [open $lib]
   set lines [split [read $file] \n]
@@ -26,14 +28,7 @@ proc liberty_input_transition {lib edges} {
     if {$name eq ""} {
       utl::error FLW 1056 "views: an input direction outside any pin in $lib"
     }
-    set limit ""
-    foreach {patterns edge} $edges {
-      foreach pattern $patterns {
-        if {$limit eq "" && [string match $pattern $name]} {
-          set limit $edge
-        }
-      }
-    }
+    set limit [input_edge_of $edges $name]
     if {$limit ne ""} {
       lappend text "${indent}max_transition : $limit;"
       incr count
