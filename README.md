@@ -24,8 +24,10 @@ with `--record` at both levels, and every figure below comes from that one
 build: the whole `signoff` run of each level on its ECO result, the
 project's own checks (`make checks`) on the same databases, and the hand-off
 views in build/handoff (`make handoff`). The commits after it add the run's
-records, the layout pictures and the documents, and correct two comments of
-the top's ECO script. The SRAM models are
+records, the layout pictures and the documents, correct two comments of
+the top's ECO script, and let the top constraints and the Liberty limit
+writer share one edge lookup (the models rewritten from R8's come out byte
+for byte the same). The SRAM models are
 typical-only, so every timing figure is an estimate. Every run is listed in
 the run table (runs/runs.rst), and R8 is recorded in runs/release_1_4.rst.
 
