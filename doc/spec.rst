@@ -706,6 +706,9 @@ left between two slices and 12 um, also 11.88 um. With the 1.08 um margin the
 die is 326.59 by 301.32 um, 98,409 um^2, and its aspect is 1.08 within the
 allowed 1.0 to 1.3.
 
+Both outlines are fixed. The sign-off limits hold them as die-area goals:
+at most 20,700 um^2 for the slice and 98,700 um^2 for the block.
+
 11. Power grid and routing
 ==========================
 

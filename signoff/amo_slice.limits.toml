@@ -25,3 +25,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Slice outline fixed at the RTL freeze of the 24-entry window: the die of
+# 143.64 by 143.64 um that the specification derives from the synthesized
+# area, with cells and macros near 50% of the core once routed.
+[[goal]]
+figure = "die_area_um2"
+max = 20700

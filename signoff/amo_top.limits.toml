@@ -75,3 +75,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 1.99
+
+# Block outline fixed at the same RTL freeze: four such slices, channels of
+# at most 12 um and the west strip of the top's own logic.
+[[goal]]
+figure = "die_area_um2"
+max = 98700

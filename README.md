@@ -65,7 +65,7 @@ figure in run R10.
 | Static IR drop | 0.5% per slice, 2.5% top | slice 0.45% (VSS), 0.42% (VDD); top 1.34% | signoff |
 | Slew, capacitance | under the kit's limits | both levels clean | signoff |
 | DRC, LVS, routing | clean | slice clean; top 0 DRC and LVS pass, **4 end-of-line violations on M3** in sign-off's routing rules (0 after the final route pass of commit 22c300c, trial P27) | signoff |
-| Outline | fixed at the next RTL freeze | slice 143.6 x 143.6 um (20,632 um2); block 326.6 x 301.3 um (98,409 um2) | floorplan |
+| Outline (die area) | slice at most 20,700 um2; block at most 98,700 um2 | slice 143.6 x 143.6 um (20,632.4 um2); block 326.6 x 301.3 um (98,408.7 um2) | signoff |
 | Cells per slice | about 24,000 (the window depth moves it) | 52,688 placed, 48,466 synthesized (WINDOW_DEPTH 24) | signoff |
 | Top's own cells | about 18,000 | 13,370 placed, 10,658 synthesized | signoff |
 | Whole block | about 114,000 cells, 18 SRAMs | 224,122 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
