@@ -19,11 +19,6 @@ set violations [eco_route_violations $report]
 if {$violations} {
   utl::error FLW 1217 "eco drc: $violations detailed route violations remain"
 }
-if {![design_is_routed]} {
-  utl::error FLW 1218 "eco drc: $::env(DESIGN_NAME) has unrouted nets"
-}
-if {[eco_obstructions M6] != $bands} {
-  utl::error FLW 1219 "eco drc: M6 routing obstructions changed from $bands"
-}
+eco_verify_routed $bands eco_final
 utl::info FLW 1220 "eco drc: final pass clean"
 orfs_write_db $::env(ECO_DRC_OUTPUT)

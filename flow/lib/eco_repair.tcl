@@ -545,14 +545,23 @@ proc eco_route_and_verify {bands {held_nets {}} {widened {M5 M6}}} {
     orfs_write_db $::env(RESULTS_DIR)/6_eco_retry.odb
     utl::error FLW 1223 "eco: $message, routing left to a new session on 6_eco_retry.odb"
   }
+  eco_verify_routed $bands eco
+}
+
+# ------------------------------------------------------------------------------
+# Routed layout verification
+# ------------------------------------------------------------------------------
+# Every net routed, no antenna violation and the M6 bands as before. STEP names
+# the session in the messages and the antenna report (6_STEP_antennas.log).
+proc eco_verify_routed {bands step} {
   if {![design_is_routed]} {
-    utl::error FLW 1224 "eco: $::env(DESIGN_NAME) has unrouted nets"
+    utl::error FLW 1224 "$step: $::env(DESIGN_NAME) has unrouted nets"
   }
-  if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]} {
-    utl::error FLW 1225 "eco: antenna violations remain"
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/6_${step}_antennas.log]} {
+    utl::error FLW 1225 "$step: antenna violations remain"
   }
   if {[eco_obstructions M6] != $bands} {
-    utl::error FLW 1226 "eco: M6 routing obstructions changed from $bands"
+    utl::error FLW 1226 "$step: M6 routing obstructions changed from $bands"
   }
 }
 
