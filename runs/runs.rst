@@ -111,6 +111,8 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    P27   amo_top     ECO        --       --     --          --        0      326.6 x 301.3       R10 ECO layout, route pass trunk unheld
    P28   amo_slice   ECO        +27.0    0      +0.3        0         0      143.6 x 143.6       22c300c ECO stage on P20, as P26
    P29   amo_top     ECO        +33.6    0      +9.1        0         0      326.6 x 301.3       22c300c ECO stage on R10's top base
+   R11   amo_slice   ECO        +27.0    0      +0.3        0         0      143.6 x 143.6       778687a, SIGNOFF PASS, skew 74.7 ps
+   R11   amo_top     ECO        +62.3    0      +9.0        0         0      326.6 x 301.3       778687a, SIGNOFF PASS, 97.4%
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -177,6 +179,9 @@ check's figures, and P27 is the final route pass of that commit on R10's
 top ECO layout, judged by sign-off's ``routing`` alone. P28 and P29 run
 the whole ECO stage of that commit on P20's slice and on R10's top.
 
+The R11 rows give each level's ``signoff`` run of release 1.7
+(runs/release_1_7.rst), with the DRC column the routing rules there.
+
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
 parasitics extracted by the sign-off command, and S4 the same on the slice's
 rebuild. T3 gives the global route's own timing, T5 the project's flat run
@@ -212,3 +217,4 @@ The records are kept beside this table, one per decision:
 - Window depth and lane waits (runs R9a, R9b and P13 to P16)
 - Release 1.5 build (runs P17 and R9)
 - Release 1.6 build (runs P18 to P29 and R10)
+- Release 1.7 build (run R11)
