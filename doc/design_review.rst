@@ -259,7 +259,7 @@ tree stage are placement estimates of the slice clock report.
        TT at the register clock pins, with ICGx1 up to 16 registers and ICGx2
        up to 24.
      - slice clock report, tree stage and final layout
-     - measured within the limit; 33.1 ps at TT in sign-off of run R4
+     - measured within the limit; 45.9 ps at TT in sign-off of run R11
    * - T2
      - A rib fed from the spine at one end and up to 110 um long, with 37
        gates on one BUFx24, has 89 ps of slew at its far gate at SS, and an
@@ -283,7 +283,7 @@ tree stage are placement estimates of the slice clock report.
        two drivers of a rib stand in the rows next to the spine, and the
        share is predicted from the pin count at 0.12 to 0.17 um a pin.
      - rule report, routed slice
-     - open: 94.4% in run R4
+     - met: 96.8% in run R11, with the trunk routed first and held
    * - T4
      - The gate's clock leads its registers by the gate delay, so every
        enable has 149 to 189 ps less than a data path at SS, and a cloned
@@ -293,7 +293,7 @@ tree stage are placement estimates of the slice clock report.
        with the rest at the tree stage (+13.1 ps setup after repair on the
        first trial) and signed off at SS.
      - setup at SS in both modes, sign-off
-     - met: slice setup +28.9 ps at SS in run R4
+     - met: slice setup +27.0 ps at SS in run R11
    * - T5
      - The plan counted about five balancing buffers for the edge branch,
        while 120 registers at 24 a gate would give five edge gates with five
@@ -319,7 +319,7 @@ tree stage are placement estimates of the slice clock report.
        shift paths get their buffers, and sign-off times hold in shift mode
        at FF.
      - hold at FF in shift mode, sign-off
-     - met: slice hold +10.2 ps at FF in both modes in run R4
+     - met: slice hold +0.3 ps at FF in both modes in run R11
    * - T8
      - A spine row under a reserved M6 band, or a clock pin on a reserved
        track, would put trunk wire into a band.
@@ -328,7 +328,7 @@ tree stage are placement estimates of the slice clock report.
        bands are the last 8 of each 32 tracks from the die edge, so the
        clock pin's first track is free.
      - reserved-track rule, floorplan check
-     - met: no signal wire in a band in run R4
+     - met: no signal wire in a band in run R11
 
 4. Review of the window depth and lane rule
 ===========================================
@@ -431,7 +431,7 @@ cover.
        about 190 um from the south edge.
      - medium
      - None in this release. The west paths met setup at the interface
-       edges in run R9, by 7.2 ps at least, and in run R10 by 33.6 ps.
+       edges in run R9, by 7.2 ps at least, and in run R11 by 32.8 ps.
      - top ECO check, top sign-off
      - open: the slice's delay on its scan inputs was not studied
    * - P2
@@ -450,4 +450,4 @@ cover.
      - None needed if the checks pass, since the minimum output delay of 0
        is the specification's.
      - top sign-off hold at FF, ECO check in both modes
-     - passes in run R10 (hold +9.1 ps at FF)
+     - passes in run R11 (hold +9.0 ps at FF)

@@ -12,7 +12,7 @@ fakeregfile_128x64 in each of the top's two reorder buffers. Each NIC carries
 two instances. Each slice holds a 24-entry merge window, for which its
 outline is 143.64 um square, and the block's outline follows from the slice
 abstract, the channels and the west strip. The two levels are listed below as
-built in run R10, the build of release 1.6.
+built in run R11, the build of release 1.7.
 
 .. table:: Outline
 
@@ -39,19 +39,13 @@ build/handoff. The files of each level are listed below, for ``LEVEL`` of
 views are handed over because its GDS is part of the block's and its
 netlist, SPEF and constraints are needed for a flat analysis.
 
-Run R10 built both levels, ran their sign-off and the project's own checks
-and wrote the hand-off folder in one ``make signoff``. The slice is signed
-off and the top is not. The ECO check of both levels passes, and the slice's
-sign-off passes every item. The top's sign-off fails on one item, the
-routing check, which finds four end-of-line violations on M3 (three keep-out
-and one spacing) between the clock nets ``clknet_2_2_0_core_clk`` and
-``u_dispatch/g_lane[1].g_slice[3].channel_clk`` at (231.5, 147.9) um. The
-top's DRC passes, and its mutant score is 86.7% (26 of 30 mutants caught,
-at least 85%). The project's own checks pass except the clock tree check of
-the slice, whose ``core_clk`` skew at SS is 81.5 ps against at most 80 ps.
-The items that failed in run R9 pass in R10: the slice's IR drop on ``VSS``
-and its number of bench runs, the top's setup and slew, its mutant score and
-its trunk share.
+Run R11 built both levels, ran their sign-off and the project's own checks
+and wrote the hand-off folder in one ``make signoff``. Both levels are signed
+off. The sign-off of each level passes every item that applies to it, and
+every one of the project's own checks passes, the ECO check of both levels
+included. The two items that missed in run R10 pass in R11. The top's routing
+check finds no violation, and the slice's ``core_clk`` skew at SS in the
+clock tree check is 74.7 ps against at most 80 ps.
 
 .. table:: Hand-off files of each level
 
@@ -99,65 +93,63 @@ the slice's own paths, and their one clock-to-output table, from the late
 analysis, serves hold too.
 
 The clock reaches the slice pins within 0.2 ps of the flat figure at SS and
-FF. The models read as listed below against the flat analysis of run R10.
+FF. The models read as listed below against the flat analysis of run R11.
 
-.. table:: Accuracy of the slice Liberty models on boundary paths, run R10
+.. table:: Accuracy of the slice Liberty models on boundary paths, run R11
 
    ================================  =========  ===============================================
    Paths                             Check      Model against flat
    ================================  =========  ===============================================
-   into a slice, scan inputs         setup, SS  47.0 to 63.0 ps pessimistic
-   into a slice, reset and control   setup, SS  52.2 to 66.8 ps pessimistic
-   out of a slice                    setup, SS  4.0 to 9.7 ps optimistic
-   into a slice, scan inputs         hold, FF   23.9 to 28.0 ps optimistic
+   into a slice, scan inputs         setup, SS  39.9 to 56.4 ps pessimistic
+   into a slice, reset and control   setup, SS  52.2 to 66.0 ps pessimistic
+   out of a slice                    setup, SS  4.0 to 9.8 ps optimistic
+   into a slice, scan inputs         hold, FF   22.6 to 26.7 ps optimistic
    into a slice, from the dispatch   hold, FF   12.4 to 13.4 ps optimistic (no OCV on the
                                                 slice's own clock and data paths)
-   out of a slice                    hold, FF   8.3 ps pessimistic to 9.9 ps optimistic (one
+   out of a slice                    hold, FF   6.9 ps pessimistic to 9.9 ps optimistic (one
                                                 clock-to-output table, from the late analysis)
    ================================  =========  ===============================================
 
 At SS the differences are the same within 0.01 ps when the top's inputs are
 timed at their interface edges (section 6) in both analyses. The top drives
-the slice inputs of these paths with edges of 28 to 113 ps at SS. At such
+the slice inputs of these paths with edges of 31 to 113 ps at SS. At such
 edges the slice's input hold buffers are much faster than at 300 ps, so the
-setup arcs read 59 to 89 ps more than the slice takes. The OCV of the
+setup arcs read 59 to 88 ps more than the slice takes. The OCV of the
 slice's own paths, which the arcs leave out, takes 23 to 32 ps of this back.
-The worst edge at any slice input of R10 is 289.7 ps (``sreq0_slot[5]`` of
+The worst edge at any slice input of R11 is 286.2 ps (``sreq0_slot[5]`` of
 ``u_slice2``), within the limit. On the paths out of a slice, and at hold,
 the missing OCV and the late clock-to-output table favour the models.
 
 The difference on the paths that start or end at a port of the top includes
-the reference of the port budgets, the register whose clock arrival is
-nearest the mean of its clock. At the top alone that mean covers the top's
-own flip-flops and picks ``u_dispatch/g_lane[0].g_slice[0].bit_q[5]``
-(486.6 ps at SS), while flat it also covers the slices', whose clock arrives
-earlier, and picks ``u_slice0/u_window/g_age[5].older_q[21]`` (472.6 ps). At
-SS the reference moves these paths by 14.1 ps, against the models on the
-scan inputs. At FF the top alone picks ``u_ingress0/skid_head_q[24]``
-(303.0 ps) and the flat analysis ``u_slice0/u_window/g_entry[20].addr_q[7]``
-(289.9 ps), so 13.1 ps of the models' optimism on the hold of the scan inputs
-comes from the reference. The same 13.1 ps makes the models pessimistic on
-the hold of the paths from a slice to the top's ``scan_out`` ports.
+the reference of the port budgets, the register whose clock arrival is nearest
+the mean of its clock. At the top alone that mean covers the top's own
+flip-flops and picks ``u_dispatch/g_lane[0].g_slice[0].bit_q[2]`` (482.5 ps at
+SS), while flat it also covers the slices', whose clock arrives earlier, and
+picks ``u_slice1/g_bank[2].u_rmw/wr_new[61]`` (472.3 ps). At SS the reference
+moves these paths by 10.2 ps, against the models on the scan inputs. At FF the
+top alone picks ``u_rob1/g_group[0].won_q[2]`` (302.7 ps) and the flat
+analysis ``u_slice2/u_window/g_entry[1].g_slot[2].bit_q[4]`` (289.9 ps), so
+12.9 ps of the models' optimism on the hold of the scan inputs comes from the
+reference. The same 12.9 ps makes the models pessimistic on the hold of the
+paths from a slice to the top's ``scan_out`` ports.
 
 The top's worst setup at SS on the models, as its sign-off reads it, is
-+53.1 ps, inside the top from ``u_ingress1/in_vertex_q[10]`` to the channel
++62.3 ps, inside the top from ``u_ingress1/in_vertex_q[10]`` to the channel
 clock gate of ``u_dispatch/g_lane[1].g_slice[3]``. The worst path into a
-slice is ``scan_in[3]`` into ``u_slice0`` at +64.6 ps, which has +112.0 ps
-flat, and the worst flat setup, +23.7 ps, lies inside the slices, where the
+slice is ``scan_in[3]`` into ``u_slice0`` at +63.9 ps, which has +104.7 ps
+flat, and the worst flat setup, +27.0 ps, lies inside the slices, where the
 slice's own sign-off reads the same figure. At the interface edges of
 section 6, as the top's ECO check and the flat timing check take them, that
-scan path has +33.6 ps on the models and +81.0 ps flat. The five scan inputs
-of the east slices that missed setup at these edges on the models in run R9
-(``scan_in[0]``, ``scan_in[1]`` and ``scan_in[3]`` of ``u_slice1`` and
-``scan_in[1]`` and ``scan_in[3]`` of ``u_slice3``) now meet it by 109.8 to
-213.4 ps on the models and by 176.7 to 285.0 ps flat, since their pins
-stand on the east edge (section 3). At FF the top reads hold +9.1 ps on the
-models, inside the top from ``u_rob0/alloc_slot[2]`` to
-``u_rob0/g_group[6].done_q[11]``. Its worst hold from a port, +10.7 ps from
-``axil_awaddr[11]`` to ``u_cfg/aw_index_q[9]``, reads the same flat within
-0.1 ps. The worst flat hold, +1.1 ps, lies inside a slice.
+scan path has +32.8 ps on the models and +73.6 ps flat. The scan inputs of
+the east slices (chains 6 to 11 and 18 to 23) meet setup at these edges by
+114.1 to 250.2 ps on the models and by 174.4 to 312.4 ps flat, since their
+pins stand on the east edge (section 3). At FF the top reads hold +9.0 ps on
+the models, inside the top from ``u_rob0/alloc_slot[2]`` to
+``u_rob0/g_group[6].done_q[11]``. Its worst hold from a port, +10.9 ps from
+``axil_araddr[4]`` to ``u_cfg/ar_index_q[2]``, reads +11.0 ps flat. The
+worst flat hold, +0.3 ps, lies inside a slice.
 
-An integrator who times the top on these models should keep about 28 ps of
+An integrator who times the top on these models should keep about 27 ps of
 hold margin at FF at the slice boundary and about 10 ps of setup margin at SS
 on the paths out of a slice, or time the boundary flat. The setup arcs hold
 for every edge up to the limit, which the models carry as ``max_transition``
@@ -184,7 +176,7 @@ a port budget without a reference pin, and on a register whose active clock
 edge has no arrival. ``sdc_readback.txt`` holds the result of each
 read-back.
 
-What was run on the views of run R10: sign-off of both levels (the top's
+What was run on the views of run R11: sign-off of both levels (the top's
 with the slice as its LEF abstract, its Liberty models and its GDS), the
 read-back of every SDC, which passed for all 12 files, and the flat timing
 run of the project's own checks, which links both netlists with one merged
@@ -260,43 +252,43 @@ committed functional constraints, with their 5% derate and a BUFx2 driving
 each clock port. The skew is given over every flip-flop of the clock and
 over the top's own flip-flops alone.
 
-.. table:: Insertion delay and skew, flat run R10
+.. table:: Insertion delay and skew, flat run R11
 
    ==============  ======  ========  ========  ==========  ========  ==========================================
    Clock           Corner  Earliest  Latest    Block skew  Top skew  Flip-flops
    ==============  ======  ========  ========  ==========  ========  ==========================================
-   ``core_clk``    SS      481.7 ps  563.8 ps  82.1 ps     42.5 ps   25,550 in the slices and top, 1,466 in the top
-   ``core_clk``    FF      295.9 ps  346.8 ps  50.9 ps     44.2 ps   25,550 and 1,466
-   ``cfg_clk``     SS      521.1 ps  542.5 ps  21.4 ps     21.4 ps   137, all in the configuration slave
-   ``cfg_clk``     FF      303.6 ps  317.0 ps  13.4 ps     13.4 ps   137
+   ``core_clk``    SS      481.7 ps  556.9 ps  75.2 ps     42.4 ps   25,550 in the slices and top, 1,466 in the top
+   ``core_clk``    FF      295.9 ps  346.9 ps  51.0 ps     44.7 ps   25,550 and 1,466
+   ``cfg_clk``     SS      514.6 ps  536.1 ps  21.5 ps     21.5 ps   137, all in the configuration slave
+   ``cfg_clk``     FF      299.7 ps  313.0 ps  13.3 ps     13.3 ps   137
    ==============  ======  ========  ========  ==========  ========  ==========================================
 
 The limit is 100 ps for both skews. The skew between the earliest and the
 latest flip-flop of either clock is that of ``core_clk`` at both corners,
 because the ``cfg_clk`` flip-flops lie within its range. The latest
-``core_clk`` flip-flop at SS lies 36.2 ps inside the insertion limit of
+``core_clk`` flip-flop at SS lies 43.1 ps inside the insertion limit of
 600 ps.
 
 The port budgets of section 6 count from the mean clock arrival at the
 block's registers of each clock, which is the latency that the chip must
 balance to: the chip's registers that exchange data with the block must see
 their clock edge at the block's clock port plus that latency. Sign-off of
-run R10 reports a clock latency of 495.2 ps for the top at SS, which is the
-mean arrival of ``cfg_clk``. The mean arrival of ``core_clk`` is 486.6 ps at
-the top's own registers, as sign-off counts it, and 472.7 ps over the
+run R11 reports a clock latency of 488.9 ps for the top at SS, which is the
+mean arrival of ``cfg_clk``. The mean arrival of ``core_clk`` is 482.5 ps at
+the top's own registers, as sign-off counts it, and 472.4 ps over the
 registers of both levels, as the flat run counts it. The Liberty models of
 ``amo_top`` give the range of each clock at every corner as its clock tree
 path, listed below, from the earliest to the latest clock pin of the model
-(the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of R10's
+(the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of R11's
 hand-off models).
 
-.. table:: Clock tree path of the ``amo_top`` Liberty models, run R10
+.. table:: Clock tree path of the ``amo_top`` Liberty models, run R11
 
    ==============  ==================  ==================  ==================
    Clock           SS                  TT                  FF
    ==============  ==================  ==================  ==================
-   ``core_clk``    378.9 to 527.1 ps   288.7 to 394.2 ps   238.3 to 325.8 ps
-   ``cfg_clk``     458.4 to 490.8 ps   340.3 to 363.6 ps   273.3 to 291.5 ps
+   ``core_clk``    378.9 to 520.5 ps   288.7 to 389.6 ps   238.3 to 325.9 ps
+   ``cfg_clk``     452.2 to 485.0 ps   335.6 to 359.1 ps   269.5 to 287.8 ps
    ==============  ==================  ==================  ==================
 
 The models are written without derate or driving cell, so they read lower
@@ -386,45 +378,44 @@ constraints/input_edge.tcl.
    ==================  ===========================================  ==========  ===================================================
 
 The worst slack from the inputs of each interface at these edges is listed
-below for run R10, timed as the ECO check times it, on each level's final
+below for run R11, timed as the ECO check times it, on each level's final
 database and SPEF with the slice as its Liberty models at the top. The first
 two columns are functional mode.
 
-.. table:: Slack from the inputs at their edges, run R10
+.. table:: Slack from the inputs at their edges, run R11
 
    ==================  ===========  ===========  =================  ================
    Inputs              Setup, SS    Hold, FF     Shift setup, SS    Shift hold, FF
    ==================  ===========  ===========  =================  ================
-   requests            +84.6 ps     +16.6 ps     +7,384.6 ps        +16.6 ps
-   responses           +86.2 ps     +29.4 ps     +7,386.2 ps        +29.4 ps
-   AXI4-Lite           +406.8 ps    +10.7 ps     +7,206.8 ps        +10.7 ps
-   test inputs         +33.6 ps     +16.5 ps     +7,333.6 ps        +16.5 ps
-   resets              +34.4 ps     +17.3 ps     +7,334.4 ps        +17.3 ps
-   slice data inputs   +251.1 ps    +15.1 ps     +7,501.1 ps        +15.1 ps
+   requests            +83.9 ps     +15.3 ps     +7,383.9 ps        +15.3 ps
+   responses           +88.3 ps     +28.4 ps     +7,388.3 ps        +28.4 ps
+   AXI4-Lite           +477.1 ps    +10.9 ps     +7,277.1 ps        +10.9 ps
+   test inputs         +32.8 ps     +16.6 ps     +7,332.8 ps        +16.6 ps
+   resets              +35.6 ps     +16.0 ps     +7,335.6 ps        +16.0 ps
+   slice data inputs   +250.2 ps    +16.9 ps     +7,500.2 ps        +16.9 ps
    ==================  ===========  ===========  =================  ================
 
-Every interface meets setup and hold at these edges in both modes, so the
-ECO check of both levels passes in run R10. The five scan inputs of the east
-slices that missed setup at SS in run R9 now pass, by the margins given in
-section 2. The least setup slack is that of the test inputs, on
-``scan_in[3]`` into ``u_slice0/scan_in[3]``, a west slice's scan input. The
-path runs through the slice model's setup arc at 300 ps, which reads 47 to
-63 ps more than the flat analysis (section 2). The ECO check finds no pin
-over its slew limit at either corner in either mode, and the least margin is
-10.6 ps, at the slice pin ``u_slice2/sreq0_slot[5]`` at SS. Hold passes at
-FF, by +9.1 ps. Hold is the same in both modes, because the minimum delays
-and the early edges are.
+Every interface meets setup and hold at these edges in both modes, so the ECO
+check of both levels passes in run R11. The margins of the east slices' scan
+inputs are given in section 2. The least setup slack is that of the test
+inputs, on ``scan_in[3]`` into ``u_slice0/scan_in[3]``, a west slice's scan
+input. The path runs through the slice model's setup arc at 300 ps, which
+reads 40 to 56 ps more than the flat analysis (section 2). The ECO check finds
+no pin over its slew limit at either corner in either mode, and the least
+margin is 14.1 ps, at the slice pin ``u_slice2/sreq0_slot[5]`` at SS. Hold
+passes at FF, by +9.0 ps. Hold is the same in both modes, because the minimum
+delays and the early edges are.
 
 The sign-off of both levels keeps the BUFx2 driving cell at both edges,
 because its constraint check requires a driving cell at min and max and
 OpenSTA ignores an input transition on a port that has one. Sign-off 1.6d
-still fails its driver check in both modes (``no set_driving_cell for both
+fails its driver check in both modes (``no set_driving_cell for both
 edges, min and max``) when the edges take the driving cell's place at max.
 The ECO check of each level, which runs in both modes at SS and FF on the
 final layout, stands in for it at the edges. At the BUFx2 edge the top's
-sign-off of run R10 passes setup and hold in both modes at every corner, with
+sign-off of run R11 passes setup and hold in both modes at every corner, with
 the worst figures given in section 2, and finds no pin over its slew limit.
-The slice's sign-off reads +23.7 ps of setup at SS and +1.1 ps of hold at
+The slice's sign-off reads +27.0 ps of setup at SS and +0.3 ps of hold at
 FF, the figures of its ECO check, because its worst paths lie inside the
 slice. The top's sign-off and ECO check hold every slice pin to the models'
 300 ps limit, and the flat timing check measures the edge there (section 2).
@@ -455,9 +446,9 @@ M9 straps: 78 sites for each rail, whose positions are given in the block's
 sign-off configuration, and the chip must connect every site. The static
 IR-drop budget of each rail is 3% of the supply, split into 2.5% at the top
 and 0.5% in each slice, because the two drops add. The drops that sign-off
-of run R10 read are listed below.
+of run R11 read are listed below.
 
-.. table:: Static IR drop, run R10
+.. table:: Static IR drop, run R11
 
    ==============  ==========  ==========  =========================================
    Level           ``VDD``     ``VSS``     Worst at
@@ -473,7 +464,7 @@ sum meets 3% on both rails. The chip's own drop up to the bump is outside
 this budget. The macro currents behind these figures are taken as 3 mW for
 each fakeram_256x64 and 2 mW for each fakeregfile_128x64.
 
-The standard-cell power of the block in run R10, from the power report, is
+The standard-cell power of the block in run R11, from the power report, is
 20.28 mW over the sustained workload and 1.73 mW in idle with the clocks
 running (8.5%, against the limit of 15%). A slice takes 3.99 mW and 0.28 mW
 (7.0%), and the top's own cells 4.31 mW and 0.61 mW (14.1%). Of the
@@ -487,7 +478,7 @@ One M6 track in four over each slice is reserved for the NIC's own routing,
 as a band of 8 tracks in every 32. At the 64 nm M6 pitch a band is 0.512 um
 wide in every 2.048 um, counted from the first M6 track of the slice. The
 block draws no signal wire on these tracks, and the rule report shows it.
-Both abstracts leave the bands open on M6. The slice's abstract of run R10
+Both abstracts leave the bands open on M6. The slice's abstract of run R11
 leaves its 70 bands open, and the top's abstract leaves 280 of them open
 over its four slices. Tracks over the west strip and the channels are not
 reserved. A wire of the NIC in a band crosses the slice's own M6 supply
@@ -501,9 +492,9 @@ clock trunk on its assigned layers (M5 and M6 in a slice, M6 and M7 at the
 top), the padding of every flip-flop and every cell with five or more signal
 pins, the signal wires on the reserved M6 tracks, and the double spacing of
 the trunk, measured from each drawn trunk shape to the nearest shape of
-another net on its layer. In run R10 the trunk share was 96.8% in the slice
+another net on its layer. In run R11 the trunk share was 96.8% in the slice
 and 97.4% at the top, against 95%, so both levels meet the rule. Of the top's
-1,681.0 um of trunk, 43.5 um lie on M2 to M5. The padding, the reserved
+1,680.7 um of trunk, 43.2 um lie on M2 to M5. The padding, the reserved
 tracks and the double spacing pass at both levels. Both levels route their
 trunk alone before the other nets and hold it while they are routed.
 
@@ -533,7 +524,7 @@ Chain k shifts from ``scan_in[k]`` to ``scan_out[k]``. The top's 1,466
 chain 27 the southmost. The scan flip-flops have only an inverted output, so
 a chain with an odd number of inversions gives each bit out complemented. The
 scan shift check shifts through every chain in a simulation of the final
-netlists. In run R10 it passed on all 28 chains with the lengths and
+netlists. In run R11 it passed on all 28 chains with the lengths and
 polarities above. Only functional mode and scan shift are timed. No capture
 mode is constrained and no ATPG was run.
 

@@ -697,7 +697,7 @@ repair, the tree and the scan flip-flops). Sized for cells and macros near
 143.64 by 143.64 um (20,632 um^2), 532 rows high, with its core three rows
 (0.81 um) inside, 142.02 by 142.02 um or 20,170 um^2. Placement is held to
 42 to 48% of the core by the floorplan check, since routing then adds about
-four points. The routed slice of run R10 came to 49.6%.
+four points. The routed slice of run R11 came to 49.6%.
 
 The block outline follows from the slice. The west strip is 25.3 um wide, and
 the slice columns stand on a 0.432 um grid with the vertical channel as wide

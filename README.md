@@ -8,7 +8,7 @@ scheduler and four 256x64 SRAM sub-banks) and a top (`amo_top`) with two
 reorder buffers and an AXI4-Lite configuration slave. The design is built in
 ASAP7 with OpenROAD-flow-scripts.
 
-![Routed top level (run R10)](runs/amo_top_routed.png)
+![Routed top level (run R11)](runs/amo_top_routed.png)
 
 The block is 326.6 x 301.3 um. The west strip holds the two ingress ports,
 reorder buffers and the configuration slave, and the four slices (outlines)
@@ -16,66 +16,57 @@ stand 2 by 2 east of it, with the dispatch registers and the slice clock trunk
 in the horizontal channel. Each slice (runs/amo_slice_routed.png) is 143.6 um
 square and has its four SRAMs on its outer edge.
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is commit 76eaba2, built as run R10 in one build folder from a
+Release 1.7 is commit 778687a, built as run R11 in one build folder from a
 clean checkout with `make signoff`, at the pinned thread counts and with
-`--record` at both levels (runs/release_1_6.rst). The slice passed its
-sign-off. The top's sign-off failed `routing` alone, on four end-of-line
-violations on M3, and the project's own checks failed the slice's skew
-alone (81.5 ps against 80), so release 1.6 is not signed off. Both misses
-were repaired on copies of R10's layouts, and commit 22c300c carries the
-repairs, which no release has built yet. The commits after it add the
-records, documents and pictures, and fold the loading of the ECO's retry
-and final-route sessions into one procedure, which was run again on the
-trial databases. Every figure below comes from R10. The
-SRAM models are typical-only, so every timing figure is an estimate.
+`--record` at both levels (runs/release_1_7.rst). Both levels give
+SIGNOFF PASS, the project's own checks pass, and `make handoff` wrote every
+hand-off view and read back all 12 SDC files, so release 1.7 is signed off.
+`signoff run --release` on R11's build passed at both levels too.
+The commits after it change records, documents and pictures only. Every
+figure below comes from R11. The SRAM models are typical-only, so every
+timing figure is an estimate.
 
-Release 1.6 mends what release 1.5 left open. The slice's IR drop came
-from the drivers of each split clock rib, which stood side by side on the
-spine row over one pair of rails. They now stand two rows north and south
-of it, on separate rails. The scan ports of the two east slices moved from
-the south edge to the east edge at the mouth of the horizontal channel,
-where a scan input of release 1.5 ran about 260 um to its slice and missed
-setup, and `test_mode`, `scan_en` and the top's own chain ports moved to
-the south end of the strip beside `amo_cfg`. The top's trunk lane grew
-from two rows to four, and the stages of each root delay chain stand in one
-row, which brought the top's trunk share above 95%. The ECO stage now
-routes again in a new session when the detailed router stops on a pin
-without access point, and it gives slow clock pins on a far arm of a leaf
-a buffer of their own. The design review's section 5 covers the pin
-change.
+Release 1.7 closes the two misses of release 1.6. The ECO stage gives slow
+clock pins on a far arm of a leaf a buffer of their own only above 60 ps at
+SS, so it no longer moves a lone flip-flop behind a distant buffer, and the
+slice's skew is 74.7 ps. Each ECO stage ends with a detailed route pass in
+a new session with the trunk wiring back on its nets, which repaired four
+end-of-line violations on M3 between a trunk net and a leaf net at the top,
+and checks antennas again. The sign-off limits hold the die-area goals of
+both levels.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure in run R10.
+figure in run R11.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, random vertices | 2 requests/cycle (goal at least 1.99) | 2.000 | bench `test=workload` |
 | Latency without bank conflicts | at most 20 cycles | 16 isolated, 19 at most (one-slice loads at every window length) | bench `test=latency` |
 | Window entries in use | at most 24 | 22 at most (bound of specification 13.5; `make window-search`, 400 seeds) | window search |
-| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +23.7 ps; top +53.1 ps on its slice models; flat +23.7 ps; top at its input edges +33.6 ps | signoff, flat run, ECO check |
-| Hold at FF | slack at least 0 | slice +1.1 ps; top +9.1 ps; flat +1.1 ps | signoff, flat run |
-| Skew within a slice | at most 80 ps | **81.5 ps** at SS over 6,021 flip-flops (74.7 ps in trial P26 with commit 22c300c) | clock tree check |
-| Skew across the block | at most 100 ps | 82.1 ps at SS over every flip-flop of both clocks; the top's own 42.5 ps | flat run |
-| Insertion delay | 600 ps, 700 ps on cfg_clk | slice 415.6 ps; block core_clk 563.8 ps, cfg_clk 542.5 ps (flat, SS) | clock tree check, flat run |
-| Clock-pin slew at TT | at most 60 ps | slice 42.5 ps; top 26.0 ps | signoff |
-| Static IR drop | 0.5% per slice, 2.5% top | slice 0.45% (VSS), 0.42% (VDD); top 1.34% | signoff |
+| Setup at SS, core_clk 1,250 ps | slack at least 0 | slice +27.0 ps; top +62.3 ps on its slice models; flat +27.0 ps; top at its input edges +32.8 ps | signoff, flat run, ECO check |
+| Hold at FF | slack at least 0 | slice +0.3 ps; top +9.0 ps; flat +0.3 ps | signoff, flat run |
+| Skew within a slice | at most 80 ps | 74.7 ps at SS over 6,021 flip-flops | clock tree check |
+| Skew across the block | at most 100 ps | 75.2 ps at SS over every flip-flop of both clocks; the top's own 42.4 ps | flat run |
+| Insertion delay | 600 ps, 700 ps on cfg_clk | slice 408.7 ps; block core_clk 556.9 ps, cfg_clk 536.1 ps (flat, SS) | clock tree check, flat run |
+| Clock-pin slew at TT | at most 60 ps | slice 45.9 ps; top 26.4 ps | signoff |
+| Static IR drop | 0.5% per slice, 2.5% top | slice 0.45% (VSS), 0.42% (VDD); top 1.34% (VDD), 1.17% (VSS) | signoff |
 | Slew, capacitance | under the kit's limits | both levels clean | signoff |
-| DRC, LVS, routing | clean | slice clean; top 0 DRC and LVS pass, **4 end-of-line violations on M3** in sign-off's routing rules (0 after the final route pass of commit 22c300c, trial P27) | signoff |
+| DRC, LVS, routing | clean | both levels clean | signoff |
 | Outline (die area) | slice at most 20,700 um2; block at most 98,700 um2 | slice 143.6 x 143.6 um (20,632.4 um2); block 326.6 x 301.3 um (98,408.7 um2) | signoff |
-| Cells per slice | about 24,000 (the window depth moves it) | 52,688 placed, 48,466 synthesized (WINDOW_DEPTH 24) | signoff |
-| Top's own cells | about 18,000 | 13,370 placed, 10,658 synthesized | signoff |
-| Whole block | about 114,000 cells, 18 SRAMs | 224,122 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
+| Cells per slice | about 24,000 (the window depth moves it) | 52,687 placed, 48,466 synthesized (WINDOW_DEPTH 24) | signoff |
+| Top's own cells | about 18,000 | 13,368 placed, 10,658 synthesized | signoff |
+| Whole block | about 114,000 cells, 18 SRAMs | 224,116 placed instances (4 slices and the top), 16 fakeram_256x64 and 2 fakeregfile_128x64 | SLVT check |
 | Slice utilization | at most 52% | 49.6% of a 20,170 um2 core, routed | signoff |
 | Channels between slices | at most 12 um | 11.88 and 11.88 um | utilization check |
 | Block aspect | 1.0 to 1.3 | 1.084 | utilization check |
 | SLVT share | at most 32% of instances | 0% (LVT and RVT only) | SLVT check |
 | Clock-gated flip-flops | at least 90% | slice 98.6%, top 97.9%, block 98.6% | gating check |
-| Idle over full-load power | at most 15% | 8.5% (1.731 of 20.284 mW) of standard-cell power | power check |
-| Clock trunk on its layers | at least 95% | slice 96.8% of 1,339.5 um on M5 and M6; top 97.4% of 1,681.0 um on M6 and M7 | rule check |
+| Idle over full-load power | at most 15% | 8.5% (1.733 of 20.281 mW) of standard-cell power | power check |
+| Clock trunk on its layers | at least 95% | slice 96.8% of 1,339.5 um on M5 and M6; top 97.4% of 1,680.7 um on M6 and M7 | rule check |
 | Trunk double spacing, reserved M6 tracks, padding | measured on the drawn trunk shapes, no signal wire, every listed cell | both levels clean (nearest other shape 0.128 um on M6 in the slice, 0.067 um on M6 at the top) | rule check |
 | Scan shift | every chain | 28 chains: 24 slice chains of 1,003 or 1,004, top chains of 137, 489, 489 and 488 | scan shift check |
 | Four-state reset | no control output unknown | 0 unknown cycles on every control output | four-state check |
@@ -104,36 +95,28 @@ Closed:
   clock-gate SE pins don't-care in one place, and the read-back fails on a
   budget without a reference pin or a register without a clock arrival
   (cases shift_unmarked_gates and shift_ideal_budgets).
-- The slice's flow, ECO and sign-off: SIGNOFF PASS in R10, with setup
-  +23.7 ps at SS, hold +1.1 ps at FF, static drop 0.45%, trunk 96.8% on M5
-  and M6 and utilization 49.6%.
-- The top's scan inputs, trunk share, slew and mutants: its sign-off in R10
-  passes every check but `routing`, `levels` included (setup +53.1 ps,
-  hold +9.1 ps, mutants 86.7%), and its ECO check passes at the interface
-  edges in both modes (setup +33.6 ps, hold +9.1 ps).
-- Every own check but the slice's skew: utilization, channels, aspect,
-  SLVT, clock gating, idle power, the top's clock trees, flat timing in
-  both modes at SS and FF (setup +23.7 ps, hold +1.1 ps, block skew
-  82.1 ps), scan shift through every chain, four-state reset, trunk share,
-  spacing, padding and reserved tracks, and the read-back of all 12
-  hand-off SDC files. The cases of the own checks, the ECO checks, the
-  hand-off read-back and the window search failed as they must in release
-  1.5 (runs/release_1_5.rst, section 8), and no check changed since.
+- Both levels' flow, ECO and sign-off: SIGNOFF PASS in R11. The slice has
+  setup +27.0 ps at SS, hold +0.3 ps at FF, static drop 0.45%, trunk
+  96.8% on M5 and M6 and utilization 49.6%. The top has setup +62.3 ps,
+  hold +9.0 ps, mutants 86.7% and trunk 97.4% on M6 and M7, and its ECO
+  check passes at the interface edges in both modes (setup +32.8 ps, hold
+  +9.0 ps).
+- Every own check (CHECKS PASS in R11): utilization, channels, aspect,
+  SLVT, clock gating, idle power, the clock trees of both levels (slice
+  skew 74.7 ps), flat timing in both modes at SS and FF (setup +27.0 ps,
+  hold +0.3 ps, block skew 75.2 ps), scan shift through every chain,
+  four-state reset, trunk share, spacing, padding and reserved tracks, and
+  the read-back of all 12 hand-off SDC files. The cases of the own checks,
+  the ECO checks, the hand-off read-back and the window search failed as
+  they must in release 1.5 (runs/release_1_5.rst, section 8), and no check
+  changed since.
 
-Open (signoff/pending):
+Open (signoff/pending is empty):
 
-- The slice's skew, 81.5 ps at SS against 80 in the project's clock tree
-  check. The ECO's new split of slow far-arm pins moved one lone pin
-  behind a buffer 48.3 um out, which then arrived last. Commit 22c300c
-  limits that split to pins above 60 ps at SS, and trial P26 on the same
-  slice reads 74.7 ps (runs/release_1_6.rst, section 7).
-- The top's routing rules in sign-off: four end-of-line violations on M3
-  between a trunk net and a channel register's leaf net, which the ECO's
-  router did not see while the trunk was held. Commit 22c300c adds a final
-  detailed route pass with the trunk unheld, and on R10's layout it
-  cleared all four (trial P27, section 8).
-- Both repairs of commit 22c300c still need a release run. Until one
-  passes, neither level's layout is signed off.
+- The slice's worst hold at FF is +0.3 ps, between two registers of the
+  read-modify-write pipeline of sub-bank 3, whose capture clock passes a
+  leaf buffer that the ECO added (runs/release_1_7.rst, section 5). It
+  meets the limit with no margin to spare.
 - The sign-off of each level times its data inputs with the BUFx2 driving
   cell of its port budgets, not at the edges that its models allow, since
   its constraint check requires a driving cell at min and max (tool rule,
@@ -148,8 +131,9 @@ Open (signoff/pending):
 - Mutants that survive: at the top an unsent completion of entry 17 in
   slice 0, the op of entry 17, slot 2 in slice 1, the held-head compare of
   lane 1 in slice 2 and one slot select of entry 18 in slice 3, and in
-  control the ingress's room count; in the slice a slot gate's test enable
-  and the drained term of the clear, and in control two reset terms.
+  control the ingress's room count and the drained term of the clear in
+  slice 0; in the slice a slot gate's test enable and the drained term of
+  the clear, and in control two reset terms.
 
 ## Tools
 
@@ -173,10 +157,10 @@ synthesized netlist.
 ECO stage (`make slice-eco`, `make top-eco`), the top on the final slice's
 views, runs `signoff` on each level and the project's own checks
 (`make checks`), and ends with `make handoff`. It took 80 minutes on 15
-cores in run R3, 95 to 104 minutes in runs R4 to R8, and two hours in run
-R10. Each ECO stage ends with a detailed route pass in a new session, and
-when its own routing stops on a pin without access point it routes again
-in a new session (flow/lib/eco_retry.tcl). After a change that moves the
+cores in run R3, 95 to 104 minutes in runs R4 to R8, and two hours in runs
+R10 and R11. Each ECO stage ends with a detailed route pass in a new
+session, and when its own routing stops on a pin without access point it
+routes again in a new session (flow/lib/eco_retry.tcl). After a change that moves the
 figures, `signoff` is run with `SLICE_SIGNOFF_ARGS=--record` and
 `TOP_SIGNOFF_ARGS=--record` and runs/signoff.csv is committed. `make check-cases` shows each own check
 failing on its bad input, `make slice-eco-check-cases top-eco-check-cases`
