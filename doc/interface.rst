@@ -252,13 +252,20 @@ reset and its hold-off. Requests that wait keep the rules of section 5.2.
                                     at most 132 requests, then holds ``reqP_ready`` at 0 until a
                                     response is delivered. A port never holds more than 132
                                     requests whose responses are not delivered.
-   window of a slice, full          requests to that slice wait; ``reqP_ready`` may fall
+   window of a slice, full          requests to that slice wait; ``reqP_ready`` may fall; a
+                                    freed entry goes to the two ports in turn
    merge group of 8, full           the next request to that word opens a new group; no
                                     change in outcome
    sub-bank, busy                   latency grows; no change in outcome
    completion path of a slice       at most one completion per port per cycle leaves a slice;
                                     latency grows; no response is lost
    ===============================  ===============================================================
+
+Neither port can starve the other at a full window. When both ports present
+requests for one sub-bank of one slice in every cycle, no request merges
+(``MERGE_COUNT`` does not change) and ``rspP_ready`` is 1 throughout, the
+numbers of requests accepted from the two ports over any stretch of cycles
+differ by at most 19.
 
 5.4 Throughput and latency
 --------------------------

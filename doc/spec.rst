@@ -189,6 +189,13 @@ in the same cycle. New entries take the two lowest-numbered free entries. The
 turn between the lanes for a single free entry changes only when both miss,
 and lane 0 has the first turn after reset.
 
+Each port holds at most 9 requests between its pins and the head of its
+lane: one in the input register, two in the skid buffer and six behind the
+lane credits. While both lane heads miss, the two lanes' allocations differ
+by at most 1 over any stretch of cycles, so the ports' acceptance counts
+differ by at most 1 + 2 x 9 = 19. The port and register guide, section 5.3,
+states this bound for a load that keeps both heads missing.
+
 An entry allocated in cycle c fixes its closing cycle at c+L, where L is the
 window length (1 to 4) in force at allocation, and takes merges in cycles c+1
 to c+L. It closes earlier when its 8 slots are full. A later request to a

@@ -168,15 +168,17 @@ bench configuration adds a seed to most runs (``+seed=N``, default 1), and
    ``+test=cfg_reset``     5,800   7 us
    ``+test=reset_min``     16,300  20 us
    ``+test=first_access``  4,200   5 us
-   ``+test=hot``           12,400  15 us           ``hot_rate_port0``,
-                                                   ``hot_rate_port1``
+   ``+test=hot``           19,400  24 us           ``hot_rate_port0``,
+                                                   ``hot_rate_port1``,
+                                                   ``turns_sliceN_lead_spread``
    ``+test=latency``       25,600  32 us           ``max_latency_cycles``,
                                                    ``one_slice_max_latency_cycles``,
                                                    ``isolated_latency_cycles``
    ======================  ======  ==============  ===================================
 
-Every run also prints ``FIGURE cycles``. The twelve runs take about 93,600
-``core_clk`` cycles and 7 seconds of simulation together. Two more runs are
+Every run also prints ``FIGURE cycles``. The twelve runs take about 100,500
+``core_clk`` cycles together, and 11.5 seconds in the Verilator build of the
+sign-off's bench check. Two more runs are
 not part of sign-off: ``+test=one_slice`` makes the one-slice loads of the
 latency run alone, and ``+test=window_search`` serves ``make window-search``
 (section 4.14).
@@ -401,9 +403,14 @@ keeps the window full, and the bursts merge into whichever entries free
 up, so every entry fills its slots from both lanes. Both ports then send to
 64 words of one slice and sub-bank for 1,800 cycles. Their accept rates
 over the last 1,500 cycles are printed, and neither may be 0 or below a
-third of the other. ``MERGE_COUNT`` and ``STALL_COUNT`` must then be
-non-zero. Covers guide 5.2 rule 3 and 5.3, review finding R3 and review
-case S1.
+third of the other. Next, in each slice, both ports send 300 requests to
+one sub-bank, port 0 cycling through addresses 0 to 127 and port 1 through
+128 to 255, so that no word returns within 128 requests and none merges.
+The window fills and every freed entry is contested. Over the first 900
+cycles the difference between the two ports' acceptance counts may move
+by at most 19 (guide 5.3), and ``MERGE_COUNT`` must not change during the
+load. ``MERGE_COUNT`` and ``STALL_COUNT`` must then be non-zero. Covers
+guide 5.2 rule 3 and 5.3, review finding R3 and review case S1.
 
 4.12 latency
 ------------

@@ -39,6 +39,8 @@ package amo_model_pkg;
   localparam int MAX_ERRORS    = 30;
   // Latency of a request alone at the default window length of 4
   localparam int NOMINAL_LATENCY = 16;
+  // Acceptance lead of one port over the other at a contested full window
+  localparam int TURN_LEAD_MAX   = 19;
 
   // ---- Address hashing -----------------------------------------------------
   function automatic int unsigned bank_of(int unsigned word);

@@ -2139,6 +2139,48 @@ module amo_tb;
     end
   endtask
 
+  // Both ports send words of one sub-bank that never merge, so the window
+  // fills and the ports contest every freed entry. Their acceptance counts
+  // may drift apart only by the requests held between the pins and the
+  // window.
+  task automatic turns_at_full_window(int slice, int bank);
+    longint      start[2];
+    longint      lead;
+    longint      lead_low;
+    longint      lead_high;
+    logic [31:0] merge_before;
+    logic [31:0] merge_after;
+
+    axi_read(REG_MERGE, merge_before);
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 300; i++) begin
+        push(p, vertex_of(word_at(slice, bank, 128 * p + i % 128), $urandom_range(63, 0)), random_op(20));
+      end
+    end
+    start[0]  = accepted_total[0];
+    start[1]  = accepted_total[1];
+    lead_low  = 0;
+    lead_high = 0;
+    for (int i = 0; i < 900; i++) begin
+      tick();
+      lead = (accepted_total[0] - start[0]) - (accepted_total[1] - start[1]);
+      if (lead < lead_low)  lead_low  = lead;
+      if (lead > lead_high) lead_high = lead;
+    end
+    settle();
+    axi_read(REG_MERGE, merge_after);
+
+    $display("FIGURE turns_slice%0d_lead_spread %0d", slice, lead_high - lead_low);
+    if (merge_after != merge_before) begin
+      fail($sformatf("slice %0d bank %0d: %0d merges in a load of distinct words", slice, bank,
+                     merge_after - merge_before));
+    end
+    if (lead_high - lead_low > TURN_LEAD_MAX) begin
+      fail($sformatf("slice %0d bank %0d: acceptance counts of the ports drifted %0d apart at a full window, at most %0d allowed",
+                     slice, bank, lead_high - lead_low, TURN_LEAD_MAX));
+    end
+  endtask
+
   task automatic run_hot();
     int unsigned words[$];
     int unsigned word;
@@ -2221,6 +2263,10 @@ module amo_tb;
     end
     stop_traffic();
     settle();
+    check_counters();
+
+    // a full window contested by both ports, in every slice
+    for (int s = 0; s < 4; s++) turns_at_full_window(s, (s + 1) % 4);
     check_counters();
 
     // A hot sub-bank both merges and makes closed entries wait.
