@@ -65,6 +65,24 @@ window-search-case:
 	else echo "CASE window_search/depth_16: failed as it must"; fi
 
 # ------------------------------------------------------------------------------
+# Bench cases, outside CI
+# ------------------------------------------------------------------------------
+# Broken copies of the RTL, each with the run that must reject it and a
+# text of its failure.
+BENCH_CASES := lane1_waits_for_two_free
+
+EXPECT_lane1_waits_for_two_free := acceptance counts of the ports drifted
+RUN_lane1_waits_for_two_free    := +test=hot +seed=11 +period_ns=1.25
+
+.PHONY: bench-cases $(BENCH_CASES:%=bench-case-%)
+
+bench-cases: $(BENCH_CASES:%=bench-case-%)
+
+$(BENCH_CASES:%=bench-case-%): bench-case-%:
+	scripts/bench_case.sh $(BUILD)/bench_cases/$* tests/cases/bench/$*.patch \
+	  "$(EXPECT_$*)" $(RUN_$*)
+
+# ------------------------------------------------------------------------------
 # Whole build and sign-off
 # ------------------------------------------------------------------------------
 # Every level from the sources to GDS and through its ECO stage, the top on

@@ -469,6 +469,23 @@ search fails on a latency over 20 cycles or a full window. The case
 ``make window-search-case`` builds the window at 16 entries, and the search
 must fail there.
 
+4.15 Bench cases
+----------------
+
+``make bench-cases`` applies each patch of tests/cases/bench to a copy of the
+RTL, builds the bench and makes one run, which must end in ``BENCH FAIL``
+with the text given for the case. The cases are listed below.
+
+.. table:: Bench cases
+
+   ============================  ==========================================  ===========================
+   Case                          Change                                      Run and failure
+   ============================  ==========================================  ===========================
+   ``lane1_waits_for_two_free``  lane 1 takes an entry only when two are     ``test=hot``, acceptance
+                                 free, so it loses every contest for the     counts of the ports drift
+                                 last free entry                             apart
+   ============================  ==========================================  ===========================
+
 5. Coverage of the design review
 ================================
 

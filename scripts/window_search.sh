@@ -25,18 +25,10 @@ if [ -z "$depth" ]; then
   exit 1
 fi
 
-files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
-sources=""
-for file in $files; do
-  sources="$sources $work/rtl/$(basename "$file")"
-done
-
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
-if ! (cd "$work" && verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
-        -DWINDOW_PROBE --top-module amo_tb $sources "$root"/tb/models/*.v \
-        "$root/tb/amo_model.sv" "$root/tb/amo_tb.sv" -o bench > build.log 2>&1); then
+if ! "$root/scripts/bench_build.sh" "$work" "$jobs" WINDOW_PROBE; then
   echo "WINDOW SEARCH FAIL: the bench did not build, see $work/build.log"
   exit 1
 fi
