@@ -12,7 +12,8 @@ fakeregfile_128x64 in each of the top's two reorder buffers. Each NIC carries
 two instances. Each slice holds a 24-entry merge window, for which its
 outline is 143.64 um square, and the block's outline follows from the slice
 abstract, the channels and the west strip. The two levels are listed below as
-built in run R11, the build of release 1.7.
+built in run R11, the build of release 1.7. Release 1.8 (run R12) changed
+only the testbench and repeats R11's layouts and figures exactly.
 
 .. table:: Outline
 

@@ -113,6 +113,8 @@ die. Figures that rest on the typical-only SRAM models are estimates.
    P29   amo_top     ECO        +33.6    0      +9.1        0         0      326.6 x 301.3       22c300c ECO stage on R10's top base
    R11   amo_slice   ECO        +27.0    0      +0.3        0         0      143.6 x 143.6       778687a, SIGNOFF PASS, skew 74.7 ps
    R11   amo_top     ECO        +62.3    0      +9.0        0         0      326.6 x 301.3       778687a, SIGNOFF PASS, 97.4%
+   R12   amo_slice   ECO        +27.0    0      +0.3        0         0      143.6 x 143.6       40880c4, SIGNOFF PASS, bench change only
+   R12   amo_top     ECO        +62.3    0      +9.0        0         0      326.6 x 301.3       40880c4, SIGNOFF PASS, repeats R11
    ====  ==========  =========  =======  =====  ==========  ========  =====  ==================  =======================================
 
 Runs S5, T9 and T10 give the flow's own report on their SPEF, S6 the ECO
@@ -181,6 +183,8 @@ the whole ECO stage of that commit on P20's slice and on R10's top.
 
 The R11 rows give each level's ``signoff`` run of release 1.7
 (runs/release_1_7.rst), with the DRC column the routing rules there.
+The R12 rows give those of release 1.8 (runs/release_1_8.rst), which
+changed the bench alone and repeat R11's layouts.
 
 Run S3 is the slice's whole ``signoff`` run on its routed database, with
 parasitics extracted by the sign-off command, and S4 the same on the slice's
@@ -218,3 +222,4 @@ The records are kept beside this table, one per decision:
 - Release 1.5 build (runs P17 and R9)
 - Release 1.6 build (runs P18 to P29 and R10)
 - Release 1.7 build (run R11)
+- Release 1.8 build (run R12)

@@ -9,6 +9,10 @@ amo_slice,bench_max_latency_cycles,19
 amo_slice,bench_one_slice_max_latency_cycles,19
 amo_slice,bench_requests_per_cycle,2
 amo_slice,bench_spread_max_latency_cycles,16
+amo_slice,bench_turns_slice0_lead_spread,1
+amo_slice,bench_turns_slice1_lead_spread,1
+amo_slice,bench_turns_slice2_lead_spread,1
+amo_slice,bench_turns_slice3_lead_spread,1
 amo_slice,bench_workload_end_ns,6633.8
 amo_slice,bench_workload_start_ns,1633.8
 amo_slice,cell_area_um2,7130.76
@@ -33,6 +37,10 @@ amo_top,bench_max_latency_cycles,19
 amo_top,bench_one_slice_max_latency_cycles,19
 amo_top,bench_requests_per_cycle,2
 amo_top,bench_spread_max_latency_cycles,16
+amo_top,bench_turns_slice0_lead_spread,1
+amo_top,bench_turns_slice1_lead_spread,1
+amo_top,bench_turns_slice2_lead_spread,1
+amo_top,bench_turns_slice3_lead_spread,1
 amo_top,bench_workload_end_ns,6633.8
 amo_top,bench_workload_start_ns,1633.8
 amo_top,cell_area_um2,1815.94

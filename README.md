@@ -8,7 +8,7 @@ scheduler and four 256x64 SRAM sub-banks) and a top (`amo_top`) with two
 reorder buffers and an AXI4-Lite configuration slave. The design is built in
 ASAP7 with OpenROAD-flow-scripts.
 
-![Routed top level (run R11)](runs/amo_top_routed.png)
+![Routed top level (run R11, repeated by R12)](runs/amo_top_routed.png)
 
 The block is 326.6 x 301.3 um. The west strip holds the two ingress ports,
 reorder buffers and the configuration slave, and the four slices (outlines)
@@ -16,31 +16,30 @@ stand 2 by 2 east of it, with the dispatch registers and the slice clock trunk
 in the horizontal channel. Each slice (runs/amo_slice_routed.png) is 143.6 um
 square and has its four SRAMs on its outer edge.
 
-## Release 1.7
+## Release 1.8
 
-Release 1.7 is commit 778687a, built as run R11 in one build folder from a
+Release 1.8 is commit 40880c4, built as run R12 in one build folder from a
 clean checkout with `make signoff`, at the pinned thread counts and with
-`--record` at both levels (runs/release_1_7.rst). Both levels give
+`--record` at both levels (runs/release_1_8.rst). Both levels give
 SIGNOFF PASS, the project's own checks pass, and `make handoff` wrote every
-hand-off view and read back all 12 SDC files, so release 1.7 is signed off.
-`signoff run --release` on R11's build passed at both levels too.
-The commits after it change records, documents and pictures only. Every
-figure below comes from R11. The SRAM models are typical-only, so every
-timing figure is an estimate.
+hand-off view and read back all 12 SDC files, so release 1.8 is signed off.
+`signoff run --release` on R12's build passed at the slice; at the top it
+did not end within the session, so its verdict there is not known.
+The commits after it add the bench case, records and documents only. The
+SRAM models are typical-only, so every timing figure is an estimate.
 
-Release 1.7 closes the two misses of release 1.6. The ECO stage gives slow
-clock pins on a far arm of a leaf a buffer of their own only above 60 ps at
-SS, so it no longer moves a lone flip-flop behind a distant buffer, and the
-slice's skew is 74.7 ps. Each ECO stage ends with a detailed route pass in
-a new session with the trunk wiring back on its nets, which repaired four
-end-of-line violations on M3 between a trunk net and a leaf net at the top,
-and checks antennas again. The sign-off limits hold the die-area goals of
-both levels.
+Release 1.8 changes the bench alone. The hot run now ends with both ports
+contesting a full window in every slice, and the drift between their
+acceptance counts may not exceed 19 (port and register guide, section 5.3).
+A lane-1 rule that waits for two free entries drifts 186 and fails it
+(`make bench-cases`). The RTL, constraints and flow are those of release
+1.7, and R12 repeats R11's layouts exactly, so every layout figure below
+reads as in R11 (runs/release_1_7.rst), whose pictures are shown.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured
-figure in run R11.
+figure in run R12.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -87,6 +86,11 @@ Closed:
   1.4), and in release 1.5 the window holds 24 entries and lane 1 opens a
   new entry beside a last-slot merge. Every bench run passes at both
   levels.
+- Fairness at a full window: when both ports wait for one slice, the
+  drift between their acceptance counts stays within 19, the bound of the
+  guide, section 5.3, checked in every slice by `test=hot` (drift 1 in
+  R12). `make bench-cases` shows the run failing on a lane-1 rule that
+  takes an entry only when two are free (runs/release_1_8.rst).
 - The 20-cycle latency under the guide's conditions, at every window
   length and across window-length changes, shown in the specification,
   section 13.5, and tested by the one-slice loads of `test=latency` and by
@@ -95,13 +99,13 @@ Closed:
   clock-gate SE pins don't-care in one place, and the read-back fails on a
   budget without a reference pin or a register without a clock arrival
   (cases shift_unmarked_gates and shift_ideal_budgets).
-- Both levels' flow, ECO and sign-off: SIGNOFF PASS in R11. The slice has
+- Both levels' flow, ECO and sign-off: SIGNOFF PASS in R12. The slice has
   setup +27.0 ps at SS, hold +0.3 ps at FF, static drop 0.45%, trunk
   96.8% on M5 and M6 and utilization 49.6%. The top has setup +62.3 ps,
   hold +9.0 ps, mutants 86.7% and trunk 97.4% on M6 and M7, and its ECO
   check passes at the interface edges in both modes (setup +32.8 ps, hold
   +9.0 ps).
-- Every own check (CHECKS PASS in R11): utilization, channels, aspect,
+- Every own check (CHECKS PASS in R12): utilization, channels, aspect,
   SLVT, clock gating, idle power, the clock trees of both levels (slice
   skew 74.7 ps), flat timing in both modes at SS and FF (setup +27.0 ps,
   hold +0.3 ps, block skew 75.2 ps), scan shift through every chain,
@@ -158,15 +162,18 @@ ECO stage (`make slice-eco`, `make top-eco`), the top on the final slice's
 views, runs `signoff` on each level and the project's own checks
 (`make checks`), and ends with `make handoff`. It took 80 minutes on 15
 cores in run R3, 95 to 104 minutes in runs R4 to R8, and two hours in runs
-R10 and R11. Each ECO stage ends with a detailed route pass in a new
+R10 and R11. R12 took 4 hours 24 minutes, sharing its cores for part of
+it. Each ECO stage ends with a detailed route pass in a new
 session, and when its own routing stops on a pin without access point it
 routes again in a new session (flow/lib/eco_retry.tcl). After a change that moves the
 figures, `signoff` is run with `SLICE_SIGNOFF_ARGS=--record` and
 `TOP_SIGNOFF_ARGS=--record` and runs/signoff.csv is committed. `make check-cases` shows each own check
 failing on its bad input, `make slice-eco-check-cases top-eco-check-cases`
 does the same for the ECO checks, `make model` runs the protocol models,
-and `make window-search` runs random one-slice loads with the window's
-entries counted (`make window-search-case` must fail at 16 entries).
+`make window-search` runs random one-slice loads with the window's
+entries counted (`make window-search-case` must fail at 16 entries), and
+`make bench-cases` runs the bench on broken copies of the RTL, each of
+which must fail.
 
 `make handoff` writes build/handoff, one folder for each level: GDS, LEF
 abstract, netlist, Liberty and SPEF for the slow, typical and fast corners,
