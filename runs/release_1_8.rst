@@ -80,16 +80,17 @@ the bench case is not one of the drawn mutants.
 ===============
 
 After R12, ``signoff run --release`` was run on each level of R12's build
-with its own output folder. The slice's passed, its ``record`` check
-finding every main figure within 2% of runs/signoff.csv:
+with its own output folder. Both passed, and each ``record`` check found
+every main figure within 2% of runs/signoff.csv:
 
 .. code-block:: text
 
    PASS  record       30 of 30 items passed, 0 s
    SIGNOFF PASS amo_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS amo_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's run was started at 08:45 and had not ended when this record was
-written, so release 1.8 has no release-bar verdict for the top.
+These runs are not part of ``make signoff``.
 
 4. Not run
 ==========
